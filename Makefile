@@ -61,7 +61,8 @@ echo "$$hash" > $(STAMPS)/$(1).want; \
 if [ -e $(FLOW_RESULTS)/$(5) ]; then \
   if [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$hash" ]; then \
     now=$$(date +%s); \
-    touch -d @$$now $(FLOW_RESULTS)/$(4)* $(wildcard $(FLOW_LOGS)/$(4)*) $(wildcard $(FLOW_REPORTS)/$(4)*); \
+    touch -d @$$now $(FLOW_RESULTS)/$(4)* $(wildcard $(FLOW_LOGS)/$(4)*) $(wildcard $(FLOW_REPORTS)/$(4)*) \
+      $(if $(filter synth,$(1)),$(wildcard $(FLOW_RESULTS)/clock_period.txt)); \
   else \
     echo "Inputs of $(1) changed: the stage and every later one are redone."; \
     rm -f $(STAMPS)/$(1); \

@@ -106,6 +106,11 @@ proc place_at { block inst x y } {
   $inst setPlacementStatus PLACED
 }
 
+proc iterm_xy { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
 proc make_buffer { block master name x y input_net output_name } {
   set inst [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block $output_name]
@@ -114,6 +119,54 @@ proc make_buffer { block master name x y input_net output_name } {
   [$inst findITerm Y] connect $net
   place_at $block $inst $x $y
   return $inst
+}
+
+# ----------------------------------------------------------------------------
+# Leaf buffers
+# ----------------------------------------------------------------------------
+# A group of clock sinks on one net is moved behind a buffer of its own,
+# driven from the same net. The buffer stands at the given fraction of the
+# way from the net's driver to the group's centre: 1 puts it among the sinks,
+# where it delays them by a buffer, and 0.5 halfway along a long wire, so
+# that each half carries a quarter of the wire's delay.
+proc add_leaf_buffer { block master name net iterms fraction } {
+  lassign [iterm_xy [net_driver $net]] driver_x driver_y
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [iterm_xy $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $iterms]
+  set x [expr { round($driver_x + ($sum_x / $count - $driver_x) * $fraction) }]
+  set y [expr { round($driver_y + ($sum_y / $count - $driver_y) * $fraction) }]
+  set buffer [make_buffer $block $master $name $x $y $net ${name}_net]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect [output_net $buffer]
+  }
+  return $buffer
+}
+
+# Flop clock pins of a clock net that lie further than limit from its driver
+proc far_clock_sinks { net limit } {
+  set driver [net_driver $net]
+  if { $driver == "NULL" } {
+    return {}
+  }
+  lassign [iterm_xy $driver] driver_x driver_y
+  set far [list]
+  foreach iterm [load_iterms $net] {
+    if { [[$iterm getMTerm] getName] != "CLK" || ![string match "SDF*" [[[$iterm getInst] getMaster] getName]] } {
+      continue
+    }
+    lassign [iterm_xy $iterm] x y
+    if { abs($x - $driver_x) + abs($y - $driver_y) > $limit } {
+      lappend far $iterm
+    }
+  }
+  return $far
 }
 
 # ----------------------------------------------------------------------------
@@ -177,15 +230,35 @@ proc worst_sink_slew { block branches } {
 
 # Insertion, skew and gate alignment of core_clk, the spread of the other
 # trees, and each SRAM clock against the core_clk mean
+# The functional clock that reaches every sink of a branch. Arrivals are
+# read per pin over all clocks, so a branch that another clock also reaches
+# (scan_clk through the root muxes, with scan_mode free) stops the figures.
+proc branch_clock { block branch } {
+  set names [list]
+  foreach iterm [clock_sinks [$block findNet $branch]] {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lappend names {*}[lmap clock [get_property $pin clocks] { get_name $clock }]
+  }
+  set names [lsort -unique $names]
+  if { [llength $names] != 1 } {
+    utl::error FLW 954 "Sinks of $branch are reached by clocks '$names', not by one clock."
+  }
+  return [lindex $names 0]
+}
+
 proc write_clock_figures { block branch_nets other_roots srams file } {
   set branches [concat $branch_nets $other_roots]
   set arrivals [branch_arrivals $block $branches]
   set report [open $file w]
-  puts $report [format "%-28s %6s %8s %8s %8s" branch sinks min_ps mean_ps max_ps]
+  puts $report [format "%-28s %-9s %6s %8s %8s %8s" branch clock sinks min_ps mean_ps max_ps]
   set core_all [list]
   foreach branch $branches {
+    set clock [branch_clock $block $branch]
+    if { $branch in $branch_nets && $clock != "core_clk" } {
+      utl::error FLW 955 "Branch $branch is clocked by $clock, not core_clk."
+    }
     set values [dict get $arrivals $branch]
-    puts $report [format "%-28s %6d %8.1f %8.1f %8.1f" $branch [llength $values] \
+    puts $report [format "%-28s %-9s %6d %8.1f %8.1f %8.1f" $branch $clock [llength $values] \
       [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values]]
     if { $branch in $branch_nets } {
       lappend core_all {*}$values
@@ -212,6 +285,6 @@ proc write_clock_figures { block branch_nets other_roots srams file } {
     puts $report [format "%-36s %8.1f %10.1f" $name $arrival [expr { $arrival - $core_mean }]]
   }
   close $report
-  utl::info FLW 945 [format "core_clk insertion %.1f ps, skew %.1f ps, gate spread %.1f ps" \
+  utl::info FLW 945 [format "core_clk alone: insertion %.1f ps, skew %.1f ps, gate spread %.1f ps" \
     $insertion $skew $spread]
 }

@@ -26,7 +26,11 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -format end \
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end \
   > $::env(REPORTS_DIR)/6_final_hold.rpt
 
-# Tree figures with the derates of the constraints, then at nominal delay
+# Tree figures with the derates of the constraints, then at nominal delay.
+# The merged constraints leave scan_mode free, so that the root muxes pass
+# scan_clk as well; it is held low here, so that each tree carries its own
+# functional clock alone.
+set_case_analysis 0 [get_ports scan_mode]
 set branch_nets [kept_property $block luino_branch_nets]
 set other_roots [kept_property $block luino_other_roots]
 set srams       [dict keys [kept_property $block luino_sram_clocks]]

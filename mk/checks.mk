@@ -7,7 +7,7 @@ SELFTEST_DIR = $(CHECKS_DIR)/selftest
 SELFTEST_IN  = tests/cases/selftest
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: check-reset-sim check-scan check-clocks check-slvt check-util checks-selftest
+.PHONY: check-reset-sim check-scan check-clocks check-power check-slvt check-util checks-selftest
 
 # ----------------------------------------------------------------------------
 # Reset, scan, SLVT share and utilization
@@ -92,12 +92,28 @@ check-clocks:
 	exit $$failed
 
 # ----------------------------------------------------------------------------
+# Power split
+# ----------------------------------------------------------------------------
+# The SRAM allowance of the limits file is added as sign-off adds it, so the
+# total is compared with the sign-off report beside the power folder.
+POWER_DIR    ?= build/signoff/base/power
+POWER_LIMITS ?= signoff/luino_fba.limits.toml
+POWER_REPORT ?= $(dir $(patsubst %/,%,$(POWER_DIR)))report.json
+POWER_OUT    ?= $(CHECKS_DIR)/power.txt
+
+check-power:
+	@mkdir -p $(dir $(POWER_OUT))
+	$(PYTHON) scripts/power_split.py --power $(POWER_DIR) --limits $(POWER_LIMITS) \
+	  $(if $(POWER_REPORT),--report $(POWER_REPORT)) | tee $(POWER_OUT)
+
+# ----------------------------------------------------------------------------
 # Self-tests
 # ----------------------------------------------------------------------------
 # Each case runs a check on a bad input and must end in failure, with the
 # given text in its output.
 SELFTESTS = reset-no-reset reset-stuck-sync scan-broken scan-short \
-            clocks-slow-gate clocks-slew slvt-heavy util-small
+            clocks-slow-gate clocks-slew clocks-tree-slew power-damaged \
+            census-unclassed slvt-heavy util-small
 
 SELFTEST_RUN_reset-no-reset   = $(PYTHON) scripts/reset_sim --out $(SELFTEST_DIR)/reset-no-reset \
                                   --netlist $(FLOW_RESULTS)/1_2_yosys.v \
@@ -127,6 +143,22 @@ SELFTEST_RUN_clocks-slew   = $(MAKE) --no-print-directory check-clocks CLOCK_DB=
                                CLOCK_OUT=$(SELFTEST_DIR)/clocks-slew \
                                CLOCK_EXTRA_SDC=$(SELFTEST_IN)/clocks/tight_clock_slew.sdc
 SELFTEST_EXPECT_clocks-slew = FAIL scan_clk clock-path slew at most 5 ps
+
+SELFTEST_RUN_clocks-tree-slew   = $(MAKE) --no-print-directory check-clocks CLOCK_DB=$(SELFTEST_CLOCK_DB) \
+                                    CLOCK_OUT=$(SELFTEST_DIR)/clocks-tree-slew \
+                                    CLOCK_EDIT=$(SELFTEST_IN)/clocks/weak_clock_buffer.tcl
+SELFTEST_EXPECT_clocks-tree-slew = FAIL cfg_clk clock-tree slew at most 100.0 ps
+
+SELFTEST_RUN_power-damaged   = $(PYTHON) scripts/power_split.py --power $(SELFTEST_IN)/power
+SELFTEST_EXPECT_power-damaged = FAIL totals do not add up at 1 of 10 instances
+
+# Before the clock step a database has no hold buffer, which fails as well
+SELFTEST_CENSUS_DB ?= $(call newest,6_final.odb 5_route.odb 5_1_grt.odb 4_cts.odb 3_place.odb 3_3_place_gp.odb)
+
+SELFTEST_RUN_census-unclassed   = $(MAKE) --no-print-directory hold-census CENSUS_DB=$(SELFTEST_CENSUS_DB) \
+                                    CENSUS_TREE_DB= CENSUS_OUT=$(SELFTEST_DIR)/census-unclassed.txt \
+                                    CENSUS_EDIT=$(SELFTEST_IN)/census/unclassified.tcl
+SELFTEST_EXPECT_census-unclassed = FAIL (no hold<N> instance|.*hold[0-9]+ cannot be classified)
 
 SELFTEST_RUN_slvt-heavy   = $(PYTHON) scripts/slvt_share.py --netlist $(SELFTEST_IN)/slvt/slvt_heavy.v
 SELFTEST_EXPECT_slvt-heavy = FAIL SLVT share 40.0% is over 35%

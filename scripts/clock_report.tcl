@@ -300,10 +300,11 @@ set sdc         $::env(CLOCK_SDC)
 set report_path $::env(CLOCK_REPORT)
 
 # Targets
-set insertion_limit   350.0
-set skew_limit        80.0
-set gate_spread_limit 25.0
-set gated_share_min   85.0
+set insertion_limit       350.0
+set skew_limit            80.0
+set gate_spread_limit     25.0
+set gated_share_min       85.0
+set clock_tree_slew_limit 100.0
 
 if { [info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) != "" } {
   read_spef $::env(CLOCK_SPEF)
@@ -378,6 +379,89 @@ foreach limit $slew_limits {
     result [expr { $untimed == 0 }] "$clock_name slew known at every tree pin ($untimed without)"
     result [expr { $over == 0 }] "$clock_name clock-path slew at most $value ps ($over pins over, worst [picoseconds $worst])"
   }
+}
+
+# ----------------------------------------------------------------------------
+# Clock-tree slew
+# ----------------------------------------------------------------------------
+# Each clock is traced from its port, so scan_clk is followed through the
+# port buffer and the root muxes into every tree.
+set tree_clocks [list]
+foreach clock [all_clocks] {
+  if { [llength [get_property $clock sources]] > 0 } {
+    lappend tree_clocks $clock
+  }
+}
+result [expr { [llength $tree_clocks] > 0 }] "clocks with a port found in mode $mode ([llength $tree_clocks])"
+
+foreach clock $tree_clocks {
+  set clock_name [get_name $clock]
+  set pins [list]
+  foreach source [get_property $clock sources] {
+    lappend pins {*}[clock_tree_pins [get_full_name $source]]
+  }
+  set pins [lsort -unique $pins]
+
+  set worst      [list 0.0 ""]
+  set sink_worst [list 0.0 ""]
+  set cell_worst [list 0.0 ""]
+  set over 0
+  set untimed 0
+  set traced [dict create]
+  set tree_cells [dict create]
+  foreach name $pins {
+    dict set traced $name 1
+    set slew [get_property [get_pins $name] slew_max]
+    if { ![timed $slew] } {
+      incr untimed
+      puts $report_channel "tree slew unknown $name"
+      continue
+    }
+    set inst [$block findInst [string range $name 0 [expr { [string last / $name] - 1 }]]]
+    set master [[$inst getMaster] getName]
+    if { [is_sink_master $master] } {
+      if { $slew > [lindex $sink_worst 0] } {
+        set sink_worst [list $slew $name]
+      }
+    } elseif { $slew > [lindex $cell_worst 0] } {
+      set cell_worst [list $slew $name]
+    }
+    if { ![is_sink_master $master] && ![is_gate_master $master] } {
+      dict set tree_cells [$inst getName] $inst
+    }
+    if { $slew > [lindex $worst 0] } {
+      set worst [list $slew $name]
+    }
+    if { $slew > $clock_tree_slew_limit } {
+      incr over
+      puts $report_channel [format "tree slew over %-60s %s" $name [picoseconds $slew]]
+    }
+  }
+
+  # Mux inputs off the trace (selects, and the unselected clock) are constant
+  # or masked in the mode, so their slew is shown and not judged.
+  set select_worst [list 0.0 ""]
+  dict for {inst_name inst} $tree_cells {
+    foreach iterm [$inst getITerms] {
+      set name "$inst_name/[[$iterm getMTerm] getName]"
+      if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" || [dict exists $traced $name] } {
+        continue
+      }
+      set slew [get_property [get_pins $name] slew_max]
+      if { [timed $slew] && $slew > [lindex $select_worst 0] } {
+        set select_worst [list $slew $name]
+      }
+    }
+  }
+
+  figure "$clock_name clock-tree pins" [llength $pins]
+  figure "$clock_name worst tree slew" "[picoseconds [lindex $worst 0]] at [lindex $worst 1]"
+  figure "$clock_name worst slew at sinks" "[picoseconds [lindex $sink_worst 0]] at [lindex $sink_worst 1]"
+  figure "$clock_name worst slew at tree cells" "[picoseconds [lindex $cell_worst 0]] at [lindex $cell_worst 1]"
+  figure "$clock_name other mux inputs" "[picoseconds [lindex $select_worst 0]] at [lindex $select_worst 1]"
+  set counts "$over of [llength $pins] pins over, $untimed without a slew"
+  result [expr { [llength $pins] > 0 && $untimed == 0 && $over == 0 }] \
+    "$clock_name clock-tree slew at most $clock_tree_slew_limit ps ($counts, worst [picoseconds [lindex $worst 0]])"
 }
 
 # ----------------------------------------------------------------------------
