@@ -47,11 +47,6 @@ proc leaf_nets { net } {
   return $leaves
 }
 
-proc iterm_xy { iterm } {
-  set box [$iterm getBBox]
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-}
-
 proc insert_delay { block master net_name index } {
   set net [$block findNet $net_name]
   set driver [net_driver $net]
@@ -108,6 +103,149 @@ foreach inst $cluster_buffers {
 utl::info FLW 940 "Cluster restored, [llength $cluster_buffers] tree buffers removed."
 
 # ----------------------------------------------------------------------------
+# Root mux inputs
+# ----------------------------------------------------------------------------
+# The cfg_clk and noc_clk muxes end up beside their trees. In Full 04 the
+# noc_clk mux lay 140 um from its pins, and its inputs came over bare wire:
+# 141 ps of slew on scan_clk and 315 ps on the scan_mode select, routed, at
+# the slow corner. Each input of a root mux further than the span from its
+# source gets a chain of buffers along the way, the last one beside the mux.
+# The scan_clk port buffer is upsized to a clock buffer, since it drives all
+# three muxes.
+set repeater_master [$db findMaster BUFx8_ASAP7_75t_SL]
+set repeater_span   [ord::microns_to_dbu 50.0]
+set repeaters       0
+foreach mux_name {u_core_mux u_cfg_mux u_noc_mux} {
+  set mux [find_inst_or_fail $block u_clocks/$mux_name/u_mux]
+  foreach pin_name {A1 B1 A2 B2} {
+    set iterm [$mux findITerm $pin_name]
+    set net [$iterm getNet]
+    if { [llength [$net getBTerms]] > 0 } {
+      set box [[lindex [$net getBTerms] 0] getBBox]
+      set source_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set source_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    } else {
+      set driver [net_driver $net]
+      lassign [iterm_xy $driver] source_x source_y
+      set driver_inst [$driver getInst]
+      set driver_input [lindex [load_iterms_of_inst $driver_inst] 0]
+      if { [is_buffer $driver_inst] && [llength [[$driver_input getNet] getBTerms]] > 0 && $pin_name == "B1" } {
+        $driver_inst swapMaster $repeater_master
+      }
+    }
+    set clock_input [expr { $pin_name in {A1 B1} }]
+    if { $clock_input } {
+      $net setSigType CLOCK
+    }
+    lassign [iterm_xy $iterm] x y
+    set distance [expr { abs($x - $source_x) + abs($y - $source_y) }]
+    if { $distance <= $repeater_span } {
+      continue
+    }
+    set count [expr { int(ceil(double($distance) / $repeater_span)) }]
+    set input $net
+    for { set step 1 } { $step <= $count } { incr step } {
+      set fraction [expr { double($step) / $count }]
+      set name ${mux_name}_${pin_name}_repeater_$step
+      set buffer [make_buffer $block $repeater_master $name \
+        [expr { round($source_x + ($x - $source_x) * $fraction) }] \
+        [expr { round($source_y + ($y - $source_y) * $fraction) }] $input ${name}_net]
+      set input [output_net $buffer]
+      if { !$clock_input } {
+        $input setSigType SIGNAL
+      }
+      incr repeaters
+    }
+    $iterm disconnect
+    $iterm connect $input
+    utl::info FLW 939 [format "%s/%s %.1f um from its source, %d repeaters." $mux_name $pin_name \
+      [ord::dbu_to_microns $distance] $count]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Upper tree drive
+# ----------------------------------------------------------------------------
+# Upper tree nets with a slow edge carry most of the gap between this step's
+# estimate and the routed tree. In Full 04 the tree builder's last H-tree
+# level drove up to 15 leaf buffers from one BUFx16f over 130 um, with 100
+# to 160 ps of routed slew at their inputs. A tree buffer that drives only
+# buffers and gates, with more than the aim of slew at a load, takes the
+# next size. At the largest size its loads are halved across the longer side
+# of their box until a group holds at most six, and each group gets a
+# buffer of its own among its loads (split_loads of cts_trunk.tcl), so that
+# every sink below keeps the same number of levels. A group is not split
+# again, which would take its sinks a level below the others'. The script is
+# sourced inside a procedure, so the settings that the procedure shares are
+# global.
+set ::tree_sizes       {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set ::tree_slew_aim    50.0
+set ::tree_split_loads 6
+set ::tree_splits      0
+
+proc drive_upper_tree { block label } {
+  global tree_sizes tree_slew_aim tree_splits tree_split_loads
+  set db [ord::get_db]
+  set_propagated_clock [all_clocks]
+  for { set round 0 } { $round < 4 } { incr round } {
+    estimate_parasitics -placement
+    set upsized 0
+    set split 0
+    foreach net [$block getNets] {
+      if { [$net getSigType] != "CLOCK" } {
+        continue
+      }
+      set driver [net_driver $net]
+      if { $driver == "NULL" } {
+        continue
+      }
+      set inst [$driver getInst]
+      set size [lsearch -exact $tree_sizes [[$inst getMaster] getName]]
+      if { $size < 0 } {
+        continue
+      }
+      set worst 0.0
+      set upper 1
+      set loads [load_iterms $net]
+      foreach iterm $loads {
+        set load [$iterm getInst]
+        if { [string match "SDF*" [[$load getMaster] getName]] || [[$load getMaster] isBlock] } {
+          set upper 0
+          break
+        }
+        set slew [get_property [get_pins [$load getName]/[[$iterm getMTerm] getName]] slew_max_rise]
+        if { [string is double -strict $slew] && $slew > $worst } {
+          set worst $slew
+        }
+      }
+      if { !$upper || $worst <= $tree_slew_aim } {
+        continue
+      }
+      if { $size < [llength $tree_sizes] - 1 } {
+        $inst swapMaster [$db findMaster [lindex $tree_sizes [expr { $size + 1 }]]]
+        incr upsized
+        continue
+      }
+      if { [llength $loads] < 4 || [string match "tree_split_*" [$inst getName]] } {
+        continue
+      }
+      foreach group [split_loads $loads $tree_split_loads [ord::microns_to_dbu 1000.0]] {
+        add_leaf_buffer $block [$db findMaster [lindex $tree_sizes end]] tree_split_$tree_splits $net $group 1.0
+        incr tree_splits
+      }
+      incr split
+    }
+    utl::info FLW 938 "Upper tree, $label round $round: $upsized buffers upsized, $split nets split."
+    if { $upsized + $split == 0 } {
+      break
+    }
+  }
+  detailed_placement
+}
+
+drive_upper_tree $block "after the tree builder"
+
+# ----------------------------------------------------------------------------
 # Local gate levels
 # ----------------------------------------------------------------------------
 # The tree builder hangs each local gate on a net of its own gate tree, so
@@ -151,7 +289,7 @@ proc root_members { block roots } {
 }
 
 set roots [concat $branch_nets $other_roots]
-set upper_net_loads 16
+set upper_net_loads 12
 set moved 0
 for { set round 0 } { $round < 1 } { incr round } {
   estimate_parasitics -placement
@@ -281,25 +419,7 @@ foreach branch $branch_nets {
     }
   }
   dict for {net_name iterms} $early {
-    set net [$block findNet $net_name]
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $iterms {
-      lassign [iterm_xy $iterm] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set count [llength $iterms]
-    set buffer [odb::dbInst_create $block $leaf_master clock_late_leaf_$late_leaves]
-    set out [odb::dbNet_create $block clock_late_leaf_net_$late_leaves]
-    $out setSigType CLOCK
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $out
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $out
-    place_at $block $buffer [expr { $sum_x / $count }] [expr { $sum_y / $count }]
+    add_leaf_buffer $block $leaf_master clock_late_leaf_$late_leaves [$block findNet $net_name] $iterms 1.0
     incr late_leaves
   }
 }
@@ -397,44 +517,23 @@ foreach net [$block getNets] {
   if { [$net getSigType] != "CLOCK" } {
     continue
   }
-  set driver [net_driver $net]
-  if { $driver == "NULL" || $driver == "" } {
-    continue
-  }
-  lassign [iterm_xy $driver] driver_x driver_y
-  set far [list]
-  foreach iterm [load_iterms $net] {
-    if { [[$iterm getMTerm] getName] == "CLK" && [is_flop [$iterm getInst]] } {
-      lassign [iterm_xy $iterm] x y
-      if { abs($x - $driver_x) + abs($y - $driver_y) > $far_limit } {
-        lappend far $iterm
-      }
-    }
-  }
+  set far [far_clock_sinks $net $far_limit]
   if { [llength $far] == 0 } {
     continue
   }
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $far {
-    lassign [iterm_xy $iterm] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
   set name far_sink_leaf_$far_index
-  set buffer [make_buffer $block $master_delay $name \
-    [expr { ($driver_x + $sum_x / [llength $far]) / 2 }] \
-    [expr { ($driver_y + $sum_y / [llength $far]) / 2 }] $net ${name}_out]
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect [output_net $buffer]
-  }
+  add_leaf_buffer $block $master_delay $name $net $far 0.5
   utl::info FLW 946 "[llength $far] far sinks of [$net getName] moved to $name."
   incr far_index
 }
 if { $far_index > 0 } {
   detailed_placement
 }
+
+# ----------------------------------------------------------------------------
+# Upper tree drive with the SRAM and far-sink buffers in place
+# ----------------------------------------------------------------------------
+drive_upper_tree $block "with the leaf buffers"
 
 # ----------------------------------------------------------------------------
 # Branch balance
@@ -510,6 +609,11 @@ detailed_placement
 # Early flops after the balance
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] cts_trim.tcl]
+
+# ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] cts_scan_order.tcl]
 
 # ----------------------------------------------------------------------------
 # Tree figures

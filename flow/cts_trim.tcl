@@ -6,15 +6,16 @@
 # cts_netlist.tcl and cts_post.tcl.
 #
 # The balance brings each branch's mean to the latest branch, but the tree
-# builder's spread inside a branch stays. In Full 03 the earliest flops of
-# u_frame/u_sequencer arrived 80.6 ps before the latest sink of core_clk
-# (routed, slow corner), against a skew target of 80. Flops that arrive more
-# than TRIM_LIMIT before the latest sink get a leaf buffer of their own on
-# the same net, grouped by net as the early sinks are; a buffer adds about
-# 20 ps, so a trimmed flop stays well before the latest sink. The round
-# repeats while such flops remain, at most three times.
+# builder's spread inside a branch stays. Flops that arrive more than
+# trim_limit before the latest sink get a leaf buffer of their own on the
+# same net, grouped by net as the early sinks are; a buffer adds about 20 ps,
+# so a trimmed flop stays well before the latest sink. The round repeats
+# while such flops remain, at most three times. In Full 04 the routed skew
+# at the slow corner read 10.7 ps over this step's estimate (78.2 ps against
+# a limit of 80 with a trim at 68 ps), so the trim is set for a routed skew
+# of about 70 ps.
 
-set trim_limit  68.0
+set trim_limit  60.0
 set trim_master [$db findMaster BUFx4_ASAP7_75t_SL]
 set trimmed     0
 
@@ -47,24 +48,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
     break
   }
   dict for {net_name iterms} $early {
-    set net [$block findNet $net_name]
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $iterms {
-      lassign [iterm_xy $iterm] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set buffer [odb::dbInst_create $block $trim_master clock_trim_leaf_$trimmed]
-    set out [odb::dbNet_create $block clock_trim_leaf_net_$trimmed]
-    $out setSigType CLOCK
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $out
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $out
-    place_at $block $buffer [expr { $sum_x / [llength $iterms] }] [expr { $sum_y / [llength $iterms] }]
+    add_leaf_buffer $block $trim_master clock_trim_leaf_$trimmed [$block findNet $net_name] $iterms 1.0
     incr trimmed
   }
   detailed_placement

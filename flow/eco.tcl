@@ -8,6 +8,7 @@ read_db $::env(ECO_SOURCE_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
+source flow/cts_netlist.tcl
 set report [open $::env(REPORTS_DIR)/eco.rpt w]
 
 # ----------------------------------------------------------------------------
@@ -70,48 +71,12 @@ foreach net [$block getNets] {
   if { [$net getSigType] != "CLOCK" } {
     continue
   }
-  set driver ""
-  set far [list]
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver $iterm
-    }
-  }
-  if { $driver == "" } {
-    continue
-  }
-  lassign [[$driver getInst] getLocation] driver_x driver_y
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] == "CLK" } {
-      lassign [[$iterm getInst] getLocation] x y
-      if { abs($x - $driver_x) + abs($y - $driver_y) > $far_limit } {
-        lappend far $iterm
-      }
-    }
-  }
+  set far [far_clock_sinks $net $far_limit]
   if { [llength $far] == 0 } {
     continue
   }
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $far {
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
   set name eco_clock_leaf_$far_index
-  set buffer [odb::dbInst_create $block $leaf_master $name]
-  set out [odb::dbNet_create $block ${name}_out]
-  $out setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $out
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $out
-  }
-  $buffer setLocation [expr { ($driver_x + $sum_x / [llength $far]) / 2 }] \
-    [expr { ($driver_y + $sum_y / [llength $far]) / 2 }]
-  $buffer setPlacementStatus PLACED
+  add_leaf_buffer $block $leaf_master $name $net $far 0.5
   puts $report "far sinks      [llength $far] on [$net getName], new leaf $name"
   utl::info FLW 962 "ECO: [llength $far] clock sinks of [$net getName] moved to $name."
   incr far_index

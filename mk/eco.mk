@@ -2,7 +2,7 @@
 # eco.mk : scripted ECO on the routed block, ahead of the final views
 # ============================================================================
 
-ECO_INPUTS = flow/eco.tcl flow/constraints/luino_fba_shift.sdc
+ECO_INPUTS = flow/eco.tcl flow/cts_netlist.tcl flow/constraints/luino_fba_shift.sdc
 
 # The routed database as the finish stage left it; the ECO always starts
 # from this copy, so that a change to the ECO is applied afresh.
