@@ -221,8 +221,9 @@ and constraints, and six faults were found in the flow (I-01 to I-06). Each
 was fixed in the scripts, and the second full run (Full 02) covers it.
 Full 02 then showed four more (I-07 to I-10), and Full 03 two more (I-11,
 I-12); each was fixed where it arose, and the scripted ECO on the routed
-database stays in make signoff for what routing alone may break. The rows
-are listed below.
+database stays in make signoff for what routing alone may break. The
+records of Full 04 (release 1.0) gave four more for release 1.1 (I-13 to
+I-16). The rows are listed below.
 
 ======  ==============================================  ===============================================  ==============================
 ID      Failing case                                    Fix                                              Covered by
@@ -289,4 +290,24 @@ I-12    Full 03 ended with core_clk skew 80.6 ps        After the balance, the c
         means, and the tree builder's spread inside     a leaf buffer of their own on their net
         gclk_frame left flops of u_frame/u_sequencer    (flow/cts_trim.tcl). On Full 03's tree: 12
         80 ps before the latest sink.                   buffers, estimated skew from 80.4 to 67.5 ps.
+I-13    Full 04 held 7,144 hold buffers, 4,834 of them  After the tree, each domain's chains are         Full 05, make hold-census
+        on shift chain hops, every one between two      stitched again leaf by leaf                      and check-scan
+        leaf nets; no hop inside a leaf had one. The    (flow/cts_scan_order.tcl). Leaf changes fall
+        chains were stitched before the tree existed.   from 7,905 to 1,061, hold buffers from 7,144
+                                                        to 2,335 (454 of them on hops).
+I-14    Full 04 had up to 161.8 ps of routed slew at    Tree nets over 50 ps of estimated slew get a     Full 05, check-clocks
+        leaf buffer inputs, where one BUFx16f of the    larger driver, or at BUFx16f have their loads    clock-tree slew
+        last H-tree level drove up to 15 leaf buffers   split into groups of at most six, each behind a
+        over 130 um.                                    buffer among its loads. Worst routed tree
+                                                        slew 76.9 ps at SS.
+I-15    The noc_clk root mux lay about 145 um from its  Each root mux input more than 50 um from its     Full 05, sign-off electrical
+        pins: 315.4 ps of slew on its scan_mode select  source gets BUFx8 repeaters, the last beside     and check-clocks
+        and 141.3 ps on scan_clk in shift mode at SS.   the mux; the scan_clk port buffer is a BUFx8.
+                                                        Worst data slew 299.8 ps.
+I-16    The finish step printed core_clk insertion      The finish step holds scan_mode low for its      Full 05, 6_clock_trunk.rpt
+        397.3 ps (378.4 nominal) against the clock      tree figures, and every branch must be reached   against check-clocks
+        report's 334.3 ps. Under the merged             by one clock (FLW 954, 955). On Full 04's
+        constraints the root muxes pass scan_clk, and   database the figures then read 334.3 ps and
+        the latest arrival over all clocks was          78.2 ps at SS, as the clock report does.
+        scan_clk's.                                     Full 05: 323.7 ps and 59.4 ps in both.
 ======  ==============================================  ===============================================  ==============================

@@ -20,12 +20,15 @@ commit 63399ec, sign-off configuration of commit 2355c54), and from the
 hand-off views that it built, except where the second full run, Full 02
 (flow of commit c321bdf), is named. Figures that are the specification's
 are marked as such. Neither run is signed off. The released block, release
-1.0, is the routed block of the fourth full run, Full 04 (flow of commit
-c975e47), which sign-off passes in both modes; its outline, pins and supply
-straps are those of Full 01, since the floorplan, pin placement and grid
-scripts did not change, and its own figures are in its run record
-(``runs/full_04_signed_off.rst``). Section 8 lists what stays open for the
-chip.
+1.1, is the routed block of the fifth full run, Full 05 (flow of commit
+c2dfee8), which sign-off passes in both modes; release 1.0 was Full 04 (flow
+of commit c975e47). The outline, pins and supply straps of both are those of
+Full 01, since the floorplan, pin placement and grid scripts did not change,
+and their own figures are in their run records
+(``runs/full_05_release_1_1.rst``, ``runs/full_04_signed_off.rst``). The
+clock latency of release 1.1 is lower than release 1.0's (core_clk
+insertion 323.7 ps at SS against 334.3), so a top balanced to 1.0's views
+must take 1.1's. Section 8 lists what stays open for the chip.
 
 Placement on the chip
 =====================
@@ -487,11 +490,11 @@ the project's own models (``tb/models/``) in simulation.
 Open items
 ==========
 
-Release 1.0 (Full 04) is signed off in both modes. What stays open for the
-chip is listed below with Full 04's figures.
+Release 1.1 (Full 05) is signed off in both modes. What stays open for the
+chip is listed below with Full 05's figures.
 
 =============================  ==================================================
-Item                           Full 04
+Item                           Full 05
 =============================  ==================================================
 DRC                            no marker of a judged rule in the 74 of 368
                                windows that sign-off samples; other windows
@@ -500,7 +503,6 @@ LVS                            metal and vias traced to the cells' pins, no
                                device check (the kit has no LVS deck)
 SRAM views                     typical corner only, no layout; paths through
                                the macros and their power are estimates
-core_clk skew                  78.2 ps at the slow corner against 80
-Slew in shift mode             315.4 ps against 320 at the noc_clk root mux's
-                               scan_clk input
+Hold at FF                     +9.0 ps in both modes, on one SRAM write-data
+                               input; the project's release target is +10
 =============================  ==================================================

@@ -57,6 +57,41 @@ commit c975e47 on this RTL). Its ``make signoff`` gave SIGNOFF PASS in both
 modes with every project check passing, and ``signoff run --release`` on the
 same database, from a checkout of commit 8dbb3cd, gave SIGNOFF PASS with 29
 checks passed. The project's run record of Full 04 gives its figures.
+Commit 723ec57 rebuilds release 1.0.
+
+Release 1.1 recovers area and margin on the same frozen RTL, outline, pins
+and limits. Every target of release 1.0 still holds, together with the
+targets below, which are the project's own.
+
+==============================================  ===================  ======================
+Figure (routed block)                           Release 1.0          Release 1.1 target
+==============================================  ===================  ======================
+Hold buffers, both modes' repair and the ECO    7,144                at most 3,600
+Standard-cell area                              9,227.1 um2          below 9,000 um2
+Power at the workload                           85.2 mW              reported, logic and
+                                                                     clock apart from the
+                                                                     SRAM estimate
+core_clk skew, SS and FF                        78.2 and 69.1 ps     at most 72 ps each
+Clock step's skew estimate against routed       10.7 ps under        within 5 ps
+Slew at every clock-tree pin, each mode         315.4 ps (a mux      at most 100 ps
+and corner                                      select, see below)
+Setup and hold WNS, both modes, SS, TT, FF      no violation         no violation, func
+                                                                     hold at FF at least
+                                                                     +10 ps
+Scan chains                                     16, balanced         16, balanced, scan
+                                                                     flush passing
+==============================================  ===================  ======================
+
+The 315.4 ps of release 1.0 was read at the scan_mode select of the noc_clk
+root mux, a pin held constant in each mode; its scan_clk input had 141.3 ps
+and its worst clock-tree pins were leaf buffer inputs at up to 161.8 ps.
+Release 1.1 is the routed block of the fifth full run, Full 05 (flow of
+commit c2dfee8 on this RTL), one ``make signoff`` from a fresh clone with
+an empty build folder, which gave SIGNOFF PASS in both modes with every
+project check passing. It meets each target of the table but one: hold at
+FF in func mode is +9.0 ps, 1.0 ps short of +10, on one SRAM write-data
+input. The project's run record of Full 05 gives its figures, and commit
+c2dfee8 rebuilds it.
 
 Units and pipeline
 ==================
@@ -492,24 +527,31 @@ scan_mode selects scan_clk at the root mux of each functional tree and
 scan_en forces every clock gate on through its test-enable pin. The 16 scan
 chains never mix clock domains.
 
-The chains are stitched by location after global placement. Each domain
-gets chains in proportion to its flops, and its chains are cut to equal
-length, a synchronizer's second stage always following its first. The
-table gives the chains of the routed block of Full 04 (flow of commit
-c975e47, release 1.0), from the stitching report and the scan flush of its
-routed netlist; Full 02's were the same.
+The chains are stitched by location after global placement, and again by
+clock leaf once the clock tree is built. Each domain gets chains in
+proportion to its flops, a synchronizer's second stage always following its
+first. In the second stitching each chain takes whole leaf nets of its
+domain: the leaves are shared out west to east in stripes of equal flop
+count, a chain runs south through the west half of its stripe and back north
+through the east half, and the flops of one leaf follow each other, nearest
+first. A shift hop inside one leaf sees almost no clock skew, while in
+Full 04 (release 1.0) every hop that needed a hold buffer ran between two
+leaves; the chains now change leaf about 1,060 times instead of 7,900. The
+table gives the chains of the routed block of Full 05 (flow of commit
+c2dfee8, release 1.1), from the stitching report of its clock step and the
+scan flush of its routed netlist.
 
 ==========  ======  =======  ===============  ==================
 Domain      Chains  Flops    Flops a chain    Spread from mean
 ==========  ======  =======  ===============  ==================
-core_clk    13      10,544   804 to 822       -0.9% to +1.3%
-noc_clk     2       1,634    814 and 820      -0.4% to +0.4%
+core_clk    13      10,544   799 to 820       -1.5% to +1.1%
+noc_clk     2       1,634    808 and 826      -1.1% to +1.1%
 cfg_clk     1       258      258              none
 ==========  ======  =======  ===============  ==================
 
-The longest chain, 822 flops, sets the shift time: 8.2 us a load at the
+The longest chain, 826 flops, sets the shift time: 8.3 us a load at the
 10 ns scan_clk period. Chains mixing domains through a lockup latch would
-bring it to about 780 flops, 5% less, which does not repay a latch on the
+bring it to about 780 flops, 6% less, which does not repay a latch on the
 shift path between unrelated trees.
 
 Resets
@@ -780,25 +822,24 @@ Clock insertion and skew
 
 The core_clk budget at the slow corner is split as follows.
 
-=======================  =============  ======================================
-Item                     Budget         Clock step CTS 06 (placement wires)
-=======================  =============  ======================================
-Insertion                350 ps         323.0 ps
-Trunk                    about 80 ps    gate outputs at 131.5 to 145.1 ps
-Regional gate            about 40 ps    (trunk and gate together)
-Region with local gates  about 200 ps   135 to 192 ps below the gate outputs
-Skew over flops, SRAMs   80 ps          56.3 ps
-Gate output spread       25 ps          13.6 ps
-Region spread            30 ps          35 to 53 ps (over; skew holds)
-SRAMs early              at most 15 ps  at most 5 ps early (up to 22 late)
-cfg_clk skew             80 ps          32.3 ps
-Gated flops              at least 85%   88.7%
-SLVT cells               at most 35%    20.6% after the clock step
-=======================  =============  ======================================
+=======================  =============  =====================  ======================
+Item                     Budget         Clock step (estimate)  Routed (extracted)
+=======================  =============  =====================  ======================
+Insertion                350 ps         341.0 ps               323.7 ps
+Trunk and gate           about 120 ps   gate outputs 141.9     gate outputs 131.8
+                                        to 155.1 ps            to 141.9 ps
+Skew over flops, SRAMs   80 ps          57.0 ps                59.4 ps
+Gate output spread       25 ps          13.2 ps                10.1 ps
+cfg_clk skew             80 ps          40.6 ps                33.8 ps
+Clock-tree slew          100 ps         91.5 ps                76.9 ps
+Gated flops              at least 85%   88.7%                  88.7%
+SLVT cells               at most 35%    n/a                    21.8%
+=======================  =============  =====================  ======================
 
-On the routed block of the second full run (Full 02, extracted parasitics),
-core_clk insertion is 315.3 ps and skew 70.6 ps at the slow corner, the gate
-outputs lie within 9.6 ps, and cfg_clk skew is 34.9 ps. The noc_clk tree is
+The table gives the slow corner of Full 05 (release 1.1): the clock step's
+own report on placement estimates of the wires (its tree slew read from the
+step's database in a session of its own), and the clock report on the
+routed block's extracted parasitics. The noc_clk tree is
 brought to the core_clk mean as cfg_clk's is, because in shift mode scan_clk
 reaches all three trees and their flops time against each other.
 
@@ -876,10 +917,23 @@ ICGx5 by load) drives its flops directly and takes the place of a leaf
 buffer. The tree builder grows one tree below each regional gate, the
 ungated driver and the cfg_clk and noc_clk roots, with the local gates as its
 leaves; each gate then moves up one tree level where that brings its flops
-nearer the branch mean, as long as the net above keeps at most 16 loads. Each SRAM clock has a buffer of its own on its
-branch's register tree, with delay cells where it came early. Each branch is
-then brought toward the latest branch mean by buffers right behind its gate,
-but no further than keeps its latest flop within 345 ps.
+nearer the branch mean, as long as the net above keeps at most 12 loads.
+Each SRAM clock has a buffer of its own on its branch's register tree, with
+delay cells where it came early. Each branch is then brought toward the
+latest branch mean by buffers right behind its gate, but no further than
+keeps its latest flop within 345 ps, and flops more than 60 ps before the
+latest sink get a leaf buffer of their own.
+
+The clock step keeps every clock-tree pin under 100 ps of slew. Each input
+of a root mux that lies more than 50 um from its source, the port or the
+scan_clk port buffer, is reached through a chain of BUFx8 repeaters, the
+last one beside the mux, and the scan_clk port buffer is a BUFx8 as well.
+The tree builder's last H-tree level can drive up to 15 leaf buffers over
+130 um from one BUFx16f. Each tree net that drives only buffers and gates
+and has more than 50 ps of estimated slew at a load gets a larger driver,
+and at BUFx16f its loads are split into groups of at most six, each behind
+a BUFx16f of its own among its loads, so that every sink below keeps the
+same number of levels.
 The trunk runs on M5 and M6 with a non-default rule, and the clock cells are
 SLVT. The cfg_clk tree is balanced to the mean core_clk arrival, because
 paths between the two are timed.

@@ -8,7 +8,7 @@ corner's hold in ps, overflow is global routing's, DRC is the detailed
 router's count, and area is the standard-cell area in um2. For the full runs
 the slack columns are sign-off's own: setup of func at SS, and the worst
 hold of all modes (shift; func holds +1.1 ps at FF in Full 01, +7.8 ps in
-Full 02, +11.6 ps in Full 03 and +11.3 ps in Full 04).
+Full 02, +11.6 ps in Full 03, +11.3 ps in Full 04 and +9.0 ps in Full 05).
 
 =======================  =========  ========  ======  =======  ========  =====  =======  ================================
 Run                      Stage      WNS       TNS     Hold     Overflow  DRC    Area     Record
@@ -32,4 +32,10 @@ ctstest (full 02 place)  clock      +51.6     0       +13.5    n/a       n/a    
 full 03 (make signoff)   sign-off   +82.3     0       -5.4     0         0      9,221    full_03_root_fixes.rst
 full 04 (make signoff)   sign-off   +78.6     0       +11.3    0         0      9,227    full_04_signed_off.rst
 release 1.0 (--release)  sign-off   +78.6     0       +11.3    0         0      9,227    release_1_0.rst
+cts 07 E1 (leaf order)   global rt  +53.9     0       +20.0    0         n/a    n/a      cts_07_leaf_order_and_tree_drive.rst
+cts 07 E2 (far half)     clock      n/a       n/a     n/a      n/a       n/a    n/a      cts_07_leaf_order_and_tree_drive.rst
+cts 07 E4 (halves)       global rt  +36.8     0       +19.8    0         n/a    n/a      cts_07_leaf_order_and_tree_drive.rst
+cts 07 E6 (groups of 6)  global rt  +34.0     0       +20.0    0         n/a    n/a      cts_07_leaf_order_and_tree_drive.rst
+full 05 (make signoff)   sign-off   +78.8     0       +9.0     0         0      8,769    full_05_release_1_1.rst
+release 1.1 (--release)  sign-off   +78.8     0       +9.0     0         0      8,769    release_1_1.rst
 =======================  =========  ========  ======  =======  ========  =====  =======  ================================
