@@ -44,7 +44,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SYNTH_INPUTS     = $(RTL_FILES) flow/config.mk flow/synth.tcl flow/synth_count.tcl \
                    flow/constraints/luino_fba_flow.sdc flow/constraints/luino_fba_func.sdc
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl
-PLACE_INPUTS     = flow/scan_stitch.tcl flow/supplies.tcl
+PLACE_INPUTS     = flow/scan_stitch.tcl flow/spares.tcl flow/supplies.tcl
 CTS_INPUTS       = $(wildcard flow/cts_*.tcl) flow/constraints/luino_fba_merged.sdc
 ROUTE_INPUTS     = flow/route_report.tcl flow/supplies.tcl
 FINISH_INPUTS    = flow/finish_report.tcl flow/cts_netlist.tcl

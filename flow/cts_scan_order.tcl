@@ -291,7 +291,10 @@ dict for {clock values} $lengths {
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
-  incr scan_flops [is_scan_flop $inst]
+  # Spare flops are on no chain
+  if { ![string match "spare_c*" [$inst getName]] } {
+    incr scan_flops [is_scan_flop $inst]
+  }
 }
 if { $stitched != $scan_flops } {
   utl::error FLW 951 "$stitched flops on the reordered chains, $scan_flops scan flops in the block."

@@ -25,6 +25,20 @@ set_wire_rc -clock -layer M5
 source [file join [file dirname [info script]] cts_netlist.tcl]
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The placement step has legalized the spare clusters; from here on they are
+# FIRM, so that no later legalization moves them.
+set spare_firm 0
+foreach inst [$block getInsts] {
+  if { [string match "spare_c*" [$inst getName]] } {
+    $inst setPlacementStatus FIRM
+    incr spare_firm
+  }
+}
+utl::info FLW 974 "Spares: $spare_firm spare cells made FIRM."
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 # The tree builder puts macros on a tree of their own that arrives well ahead

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : shift-mode hold and slew repair on the routed block
+# eco.tcl : hold and slew repair on the routed block, both modes
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -12,16 +12,26 @@ source flow/cts_netlist.tcl
 set report [open $::env(REPORTS_DIR)/eco.rpt w]
 
 # ----------------------------------------------------------------------------
-# Shift mode on the routed parasitics
+# Both modes on the routed parasitics
 # ----------------------------------------------------------------------------
-# The flow repairs both modes merged before routing. Routing and extraction
-# can still move a shift-mode slack or slew past its limit, so the ECO reads
-# the shift constraints on the routed parasitics and acts only on what is
-# broken there: a hold slack below zero, a slew or capacitance miss, or a
-# clock sink far from its leaf buffer. With none, the routed database stands
-# as it is and no net is routed again.
+# The flow repairs hold before routing, on parasitics estimated from the
+# global route, with HOLD_SLACK_MARGIN in hand. That estimate puts more
+# capacitance on signal wires than extraction finds (21.0 fF against 13.7 fF
+# on one SRAM write-data net of Full 05), so data paths come out faster once
+# routed, and Full 05 lost 15.5 ps of hold slack at the fast corner on
+# u_tint/u_read/u_bank1_lo wd_in[13] between global route and sign-off.
+# The ECO therefore times the routed block on its extracted parasitics, with
+# both modes merged as the clock step repairs them, and repairs every hold
+# endpoint below ECO_HOLD_TARGET, so that hold keeps that much in hand over
+# the router's run-to-run spread. The merged constraints leave scan_en free:
+# an ICG whose SE is held at 1 passes no rising edge in OpenSTA, which would
+# leave shift-mode paths behind the local gates untimed. Slew and capacitance
+# misses and clock sinks far from their leaf buffer are repaired as well.
+# With nothing to repair, the routed database stands as it is and no net is
+# routed again.
+set eco_hold_target $::env(ECO_HOLD_TARGET)
 set ::clock_tree_built 1
-source flow/constraints/luino_fba_shift.sdc
+source $::env(LUINO_SDC)
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SOURCE_SPEF)
@@ -84,14 +94,14 @@ foreach net [$block getNets] {
 global_connect
 
 # ----------------------------------------------------------------------------
-# Shift-mode repair
+# Hold and slew repair
 # ----------------------------------------------------------------------------
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 if { $slew_before > 0 || $cap_before > 0 } {
   repair_design -slew_margin 5 -cap_margin 5
 }
-if { $hold_before < 0.0 } {
-  repair_timing -hold -hold_margin 10 -skip_pin_swap -skip_gate_cloning -verbose
+if { $hold_before < $eco_hold_target } {
+  repair_timing -hold -hold_margin $eco_hold_target -skip_pin_swap -skip_gate_cloning -verbose
 }
 
 detailed_placement

@@ -313,3 +313,6 @@ close $report
 global_connect
 
 utl::info FLW 932 "Stitched [llength $flops] scan flops into $index chains, [dict size $second_of] synchronizers kept in order."
+
+# Spare clusters go in once the chains are stitched, so that none joins one
+source [file join [file dirname [info script]] spares.tcl]

@@ -17,7 +17,8 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/$(DESIGN).gds \
                 $(HANDOFF_DIR)/$(DESIGN)_slow.lib \
                 $(HANDOFF_DIR)/$(DESIGN)_fast.lib \
                 $(HANDOFF_DIR)/$(DESIGN)_slow.spef \
-                $(HANDOFF_DIR)/$(DESIGN)_fast.spef
+                $(HANDOFF_DIR)/$(DESIGN)_fast.spef \
+                $(HANDOFF_DIR)/$(DESIGN)_spares.txt
 
 FINAL_DB = $(FLOW_RESULTS)/6_final.odb
 
@@ -58,6 +59,11 @@ $(HANDOFF_DIR)/$(DESIGN)_$(1).lib $(HANDOFF_DIR)/$(DESIGN)_$(1).spef &: \
 	$$(VIEW_RUN) VIEW_KIND=corner VIEW_CORNER=$(1) CORNERS=$(1) RUN_LOG_NAME_STEM=7_views_$(1)
 endef
 $(foreach corner,slow fast,$(eval $(call corner_views,$(corner))))
+
+# Spare cells: instance, master, location and what each input is tied to
+$(HANDOFF_DIR)/$(DESIGN)_spares.txt: $(FINAL_DB) scripts/spare_check flow/spares.tcl
+	mkdir -p $(HANDOFF_DIR)
+	$(PYTHON) scripts/spare_check --odb $(FINAL_DB) --list-only --list $@
 
 # ----------------------------------------------------------------------------
 # Layout picture

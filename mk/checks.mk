@@ -7,7 +7,7 @@ SELFTEST_DIR = $(CHECKS_DIR)/selftest
 SELFTEST_IN  = tests/cases/selftest
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: check-reset-sim check-scan check-clocks check-power check-slvt check-util checks-selftest
+.PHONY: check-reset-sim check-scan check-clocks check-power check-slvt check-util check-spares checks-selftest
 
 # ----------------------------------------------------------------------------
 # Reset, scan, SLVT share and utilization
@@ -36,6 +36,18 @@ UTIL_DB    ?=
 check-util:
 	$(PYTHON) scripts/utilization --odb $(UTIL_START)
 	$(if $(UTIL_DB),$(PYTHON) scripts/utilization --report-only --odb $(UTIL_DB))
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The final database, against the legalized placement: every spare present,
+# tied, unresized, unmoved, and every flop within 25 um of each kind.
+SPARE_DB        ?= $(FLOW_RESULTS)/6_final.odb
+SPARE_REFERENCE ?= $(FLOW_RESULTS)/3_place.odb
+
+check-spares:
+	@if [ ! -f "$(SPARE_REFERENCE)" ]; then echo "FAIL no legalized placement $(SPARE_REFERENCE) to compare the spares with"; exit 1; fi
+	$(PYTHON) scripts/spare_check --odb $(SPARE_DB) --reference $(SPARE_REFERENCE)
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -113,7 +125,7 @@ check-power:
 # given text in its output.
 SELFTESTS = reset-no-reset reset-stuck-sync scan-broken scan-short \
             clocks-slow-gate clocks-slew clocks-tree-slew power-damaged \
-            census-unclassed slvt-heavy util-small
+            census-unclassed slvt-heavy util-small spares-removed spares-wired spares-moved
 
 SELFTEST_RUN_reset-no-reset   = $(PYTHON) scripts/reset_sim --out $(SELFTEST_DIR)/reset-no-reset \
                                   --netlist $(FLOW_RESULTS)/1_2_yosys.v \
@@ -166,6 +178,21 @@ SELFTEST_EXPECT_slvt-heavy = FAIL SLVT share 40.0% is over 35%
 SELFTEST_RUN_util-small   = $(PYTHON) scripts/utilization --odb $(UTIL_START) \
                               --edit $(SELFTEST_IN)/utilization/remove_tint.py
 SELFTEST_EXPECT_util-small = FAIL utilization [0-9.]+% is outside 52%
+
+# After global placement every database holds the spares
+SELFTEST_SPARE_DB ?= $(call newest,6_final.odb 5_route.odb 4_cts.odb 3_place.odb 3_3_place_gp.odb)
+
+SELFTEST_RUN_spares-removed   = $(PYTHON) scripts/spare_check --odb $(SELFTEST_SPARE_DB) \
+                                  --edit $(SELFTEST_IN)/spares/remove_spare.py
+SELFTEST_EXPECT_spares-removed = FAIL cluster 05 holds 0 xor2 spares, the mix gives 1
+
+SELFTEST_RUN_spares-wired   = $(PYTHON) scripts/spare_check --odb $(SELFTEST_SPARE_DB) \
+                                --edit $(SELFTEST_IN)/spares/wire_into_logic.py
+SELFTEST_EXPECT_spares-wired = FAIL spare_c10_nand2_0/A is on .*, not on its cluster.s tie zero net
+
+SELFTEST_RUN_spares-moved   = $(PYTHON) scripts/spare_check --odb $(SELFTEST_SPARE_DB) \
+                                --edit $(SELFTEST_IN)/spares/move_cluster.py
+SELFTEST_EXPECT_spares-moved = FAIL .* um from the nearest [a-z0-9]+ spare, over 25 um
 
 .PHONY: $(addprefix selftest-,$(SELFTESTS))
 

@@ -2,7 +2,14 @@
 # eco.mk : scripted ECO on the routed block, ahead of the final views
 # ============================================================================
 
-ECO_INPUTS = flow/eco.tcl flow/cts_netlist.tcl flow/constraints/luino_fba_shift.sdc
+ECO_INPUTS = flow/eco.tcl flow/cts_netlist.tcl mk/eco.mk \
+             flow/constraints/luino_fba_merged.sdc flow/constraints/luino_fba_flow.sdc
+
+# Hold slack (ps) that the ECO keeps at every endpoint, on the routed
+# parasitics at the fast corner: 10 ps for the release target and 5 ps over
+# the router's run-to-run spread, which moved the worst hold by 1.4 ps
+# between two routes of release 1.1.
+ECO_HOLD_TARGET ?= 15
 
 # The routed database as the finish stage left it; the ECO always starts
 # from this copy, so that a change to the ECO is applied afresh.
@@ -30,7 +37,7 @@ eco-run:
 	fi; \
 	rm -f $(STAMPS)/eco; \
 	rm -f $(FLOW_REPORTS)/eco_changed; \
-	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
 	  ECO_SOURCE_DB=$(abspath $(ECO_SOURCE_DB)) ECO_SOURCE_SPEF=$(abspath $(ECO_SOURCE_SPEF)) || exit 1; \
 	case "$$(cat $(FLOW_REPORTS)/eco_changed 2>/dev/null)" in \
 	  0) echo "eco: nothing to repair, the routed database stands"; \

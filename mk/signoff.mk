@@ -5,8 +5,8 @@
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures
 SIGNOFF_ARGS ?=
 
-SIGNOFF_CHECKS = check-clocks check-power hold-census check-slvt check-util check-reset-sim check-scan \
-                 check-views
+SIGNOFF_CHECKS = check-clocks check-power hold-census check-slvt check-util check-spares check-reset-sim \
+                 check-scan check-views
 
 .PHONY: signoff
 

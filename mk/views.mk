@@ -4,7 +4,8 @@
 
 VIEWS_OUT       ?= build/checks/views
 VIEWS_ROUTED_DB ?= $(FINAL_DB)
-VIEWS_ONLY      ?= gds,lef,liberty,sdc,spef
+VIEWS_ONLY      ?= gds,lef,liberty,sdc,spef,spares
+VIEWS_ROUTED_DEF ?= $(FLOW_RESULTS)/6_final.def
 VIEWS_JOBS      ?= 4
 VIEWS_TIMEOUT   ?= 1800
 
@@ -16,6 +17,7 @@ define views_check
 mkdir -p $(2) && \
 $(ORFS) $(addprefix print-,$(VIEWS_KIT)) > $(2)/platform.txt && \
 $(PYTHON) scripts/check_views/check_views.py --handoff $(1) --routed-db $(VIEWS_ROUTED_DB) \
+  --routed-def $(VIEWS_ROUTED_DEF) \
   --platform $(2)/platform.txt --out $(2) --only $(3) --jobs $(VIEWS_JOBS) --timeout $(4)
 endef
 
@@ -34,10 +36,10 @@ check-views:
 VIEWS_SELFTEST_DIR = build/checks/selftest/views
 VIEWS_DAMAGE       = tests/cases/selftest/views
 VIEWS_SUFFIXES     = .gds .lef .v _pins.tcl _func.sdc _shift.sdc _model_func.sdc _slow.lib _fast.lib \
-                     _slow.spef _fast.spef
+                     _slow.spef _fast.spef _spares.txt
 
 VIEWS_CASES = lef-missing-pin lef-size pins-unknown-port pins-size liberty-construct \
-              model-sdc-inner-pin sdc-unknown-port spef-missing-net view-missing sdc-timeout
+              model-sdc-inner-pin sdc-unknown-port spef-missing-net spares-moved view-missing sdc-timeout
 
 VIEWS_VIEW_lef-missing-pin   = .lef
 VIEWS_EDIT_lef-missing-pin   = sed -f $(VIEWS_DAMAGE)/lef_missing_pin.sed $$clean > $$bad
@@ -78,6 +80,11 @@ VIEWS_VIEW_spef-missing-net   = _slow.spef
 VIEWS_EDIT_spef-missing-net   = awk -f $(VIEWS_DAMAGE)/spef_missing_net.awk $$clean > $$bad
 VIEWS_ONLY_spef-missing-net   = spef
 VIEWS_EXPECT_spef-missing-net = FAIL spef_slow: 1 net with loads but without parasitics, driven by u_sched
+
+VIEWS_VIEW_spares-moved   = _spares.txt
+VIEWS_EDIT_spares-moved   = awk -f $(VIEWS_DAMAGE)/spares_moved.awk $$clean > $$bad
+VIEWS_ONLY_spares-moved   = spares
+VIEWS_EXPECT_spares-moved = FAIL spares: spare_c00_[a-z0-9]+_[0-9] is at .* in the routed DEF, the list gives
 
 VIEWS_VIEW_view-missing   = _fast.lib
 VIEWS_EDIT_view-missing   = true

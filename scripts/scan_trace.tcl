@@ -89,7 +89,8 @@ write_verilog $::env(SCAN_NETLIST)
 set out [open $::env(SCAN_CHAINS) w]
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if { [is_scan_flop [[$inst getMaster] getName]] } {
+  # Spare flops (spare_c*) are on no chain: their inputs are tied
+  if { [is_scan_flop [[$inst getMaster] getName]] && ![string match "spare_c*" [$inst getName]] } {
     incr scan_flops
   }
 }

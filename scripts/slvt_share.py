@@ -71,7 +71,9 @@ def database_counts(path):
         raise ValueError(f"{path} holds no block")
     counts = {}
     for inst in chip.getBlock().getInsts():
-        name = inst.getMaster().getName()
+        # Spare cells (spare_c*) are RVT by rule and carry no function, so
+        # they are counted apart
+        name = "spare" if inst.getName().startswith("spare_c") else inst.getMaster().getName()
         counts[name] = counts.get(name, 0) + 1
     return counts
 
@@ -108,6 +110,7 @@ def main():
     macros = 0
     physical = 0
     unknown = []
+    spares = counts.pop("spare", 0)
     for cell, number in sorted(counts.items()):
         match = CELL_NAME.match(cell)
         if MACRO_NAME.match(cell):
@@ -127,6 +130,7 @@ def main():
     print(f"SLVT            {flavours['SL']}")
     print(f"macros          {macros} (not counted)")
     print(f"tap and fill    {physical} (not counted)")
+    print(f"spare cells     {spares} (not counted)")
 
     if unknown:
         print(f"FAIL cells of no known kind: {', '.join(unknown)}")

@@ -19,11 +19,14 @@ MODES = ("func", "shift")
 SHIFT_MODEL_NOTE = [("NOTE", "shift mode is not checked on the models, which are written in functional "
                               "mode only (scan_clk has no arc)")]
 CORNERS = ("slow", "fast")
-SUBCHECKS = ("gds", "lef", "liberty", "sdc", "spef")
+SUBCHECKS = ("gds", "lef", "liberty", "sdc", "spef", "spares")
 PLATFORM_KEYS = ("PLATFORM_DIR", "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "SLOW_LIB_FILES",
                  "FAST_LIB_FILES", "ADDITIONAL_LIBS", "PLACE_SITE", "MAKE_TRACKS", "GDS_ALLOW_EMPTY")
 VIEW_SUFFIXES = (".gds", ".lef", ".v", "_pins.tcl", "_func.sdc", "_shift.sdc", "_model_func.sdc",
-                 "_slow.lib", "_fast.lib", "_slow.spef", "_fast.spef")
+                 "_slow.lib", "_fast.lib", "_slow.spef", "_fast.spef", "_spares.txt")
+# Orientations as the database names them, and as DEF does
+DEF_ORIENT = {"R0": "N", "R180": "S", "MY": "FN", "MX": "FS", "R90": "W", "R270": "E",
+              "MXR90": "FW", "MYR90": "FE"}
 
 # Words of an OpenSTA or OpenROAD message about an object that a file names
 # and the design lacks
@@ -321,6 +324,134 @@ def compare_parasitics(handoff):
                      "extraction rule file")]
 
 
+def read_spare_list(path):
+    """Spares of the hand-off list: name -> (master, x, y, orientation, {pin: level})."""
+    spares = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            words = line.split()
+            if len(words) < 5:
+                raise ValueError(f"{path}:{number}: fewer than five fields")
+            name, master, x, y, orient = words[:5]
+            levels = {}
+            for held in words[5:]:
+                pin, _, level = held.partition("=")
+                if level not in ("0", "1"):
+                    raise ValueError(f"{path}:{number}: '{held}' is not PIN=0 or PIN=1")
+                levels[pin] = level
+            spares[name] = (master, float(x), float(y), orient, levels)
+    if not spares:
+        raise ValueError(f"{path} lists no spare")
+    return spares
+
+
+def read_def_spares(path):
+    """Spare components and every net connection to a spare pin in a DEF."""
+    units = None
+    components = {}
+    connections = {}
+    section = None
+    statement = []
+    pin_pattern = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+    with open(path, errors="replace") as handle:
+        for line in handle:
+            text = line.strip()
+            if units is None and text.startswith("UNITS DISTANCE MICRONS"):
+                units = float(text.split()[3])
+                continue
+            if text.startswith("COMPONENTS "):
+                section = "components"
+                continue
+            if text.startswith("NETS "):
+                section = "nets"
+                continue
+            if text.startswith("END "):
+                section = None
+                statement = []
+                continue
+            if section is None:
+                continue
+            if text.startswith("- "):
+                statement = [text]
+            elif statement:
+                statement.append(text)
+            if not statement or not text.endswith(";"):
+                continue
+            whole = " ".join(statement)
+            statement = []
+            words = whole.split()
+            if section == "components":
+                if words[1].startswith("spare_c"):
+                    placed = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", whole)
+                    components[words[1]] = (words[2], placed.groups() if placed else None)
+            else:
+                net = words[1]
+                head = whole.split("+", 1)[0]
+                for inst, pin in pin_pattern.findall(head):
+                    if inst.startswith("spare_c"):
+                        connections.setdefault((inst, pin), []).append(net)
+    if units is None:
+        raise ValueError(f"{path} gives no UNITS DISTANCE MICRONS")
+    return units, components, connections
+
+
+def check_spares(handoff, routed_def):
+    """The hand-off spare list against the routed DEF."""
+    results = []
+    try:
+        listed = read_spare_list(view(handoff, "_spares.txt"))
+        units, components, connections = read_def_spares(routed_def)
+    except (OSError, ValueError) as error:
+        return [("FAIL", str(error))]
+    problems = []
+    for name in sorted(set(components) - set(listed)):
+        problems.append(f"{name} is a spare in the routed DEF but not in the list")
+    for name, (master, x, y, orient, levels) in sorted(listed.items()):
+        if name not in components:
+            problems.append(f"{name} of the list is not in the routed DEF")
+            continue
+        def_master, placed = components[name]
+        if def_master != master:
+            problems.append(f"{name} is a {def_master} in the routed DEF, the list gives {master}")
+        if placed is None:
+            problems.append(f"{name} is not placed in the routed DEF")
+        else:
+            _, def_x, def_y, def_orient = placed
+            if (int(def_x), int(def_y)) != (round(x * units), round(y * units)) \
+                    or def_orient != DEF_ORIENT.get(orient, orient):
+                problems.append(f"{name} is at ({int(def_x) / units:.3f}, {int(def_y) / units:.3f}) "
+                                f"{def_orient} in the routed DEF, the list gives ({x:.3f}, {y:.3f}) "
+                                f"{DEF_ORIENT.get(orient, orient)}")
+        cluster = name.split("_")[1]
+        for pin, level in levels.items():
+            nets = connections.get((name, pin), [])
+            want = f"spare_{cluster}_{'one' if level == '1' else 'zero'}"
+            if nets != [want]:
+                problems.append(f"{name}/{pin} is on {', '.join(nets) or 'no net'} in the routed DEF, "
+                                f"the list ties it to {level} ({want})")
+    # No pin of a spare but its listed inputs and its own tie's output is on a net
+    listed_pins = {(name, pin) for name, entry in listed.items() for pin in entry[4]}
+    for (inst, pin), nets in sorted(connections.items()):
+        if (inst, pin) in listed_pins:
+            continue
+        if "_tie_" in inst:
+            tie = inst.rsplit("_", 1)[1]
+            want = f"spare_{inst.split('_')[1]}_{tie}"
+            if nets == [want]:
+                continue
+        problems.append(f"{inst}/{pin} is on {', '.join(nets)} in the routed DEF, which the list does not give")
+    for text in problems[:20]:
+        results.append(("FAIL", text))
+    if len(problems) > 20:
+        results.append(("FAIL", f"{len(problems) - 20} more differences"))
+    if not problems:
+        results.append(("PASS", f"{len(listed)} spares of the list stand in the routed DEF with their "
+                                f"master, place and ties"))
+    return results
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -328,6 +459,7 @@ def main():
     parser = argparse.ArgumentParser(description="Read back the hand-off views with the tools that use them.")
     parser.add_argument("--handoff", required=True, help="folder of the hand-off views")
     parser.add_argument("--routed-db", required=True, help="routed database the views were written from")
+    parser.add_argument("--routed-def", help="routed DEF the spare list is read back against")
     parser.add_argument("--platform", required=True, help="kit settings printed by ORFS")
     parser.add_argument("--out", required=True)
     parser.add_argument("--only", default=",".join(SUBCHECKS), help="comma-separated sub-checks")
@@ -351,7 +483,8 @@ def main():
     # Views present
     wanted = {"gds": [".gds"], "lef": [".lef", ".v", "_pins.tcl"],
               "liberty": ["_slow.lib", "_fast.lib", "_model_func.sdc", ".v"],
-              "sdc": [".v", "_func.sdc", "_shift.sdc"], "spef": [".v", "_func.sdc", "_slow.spef", "_fast.spef"]}
+              "sdc": [".v", "_func.sdc", "_shift.sdc"], "spef": [".v", "_func.sdc", "_slow.spef", "_fast.spef"],
+              "spares": ["_spares.txt"]}
     problems = 0
     for suffix in VIEW_SUFFIXES:
         path = view(arguments.handoff, suffix)
@@ -391,6 +524,9 @@ def main():
         extra = compare_die(members) if subcheck == "gds" else []
         extra += SHIFT_MODEL_NOTE if subcheck == "liberty" else []
         extra += compare_parasitics(arguments.handoff) if subcheck == "spef" else []
+        if subcheck == "spares":
+            extra += check_spares(arguments.handoff, arguments.routed_def) if arguments.routed_def \
+                else [("FAIL", "no routed DEF given (--routed-def)")]
         for kind, message in extra:
             emit(f"{kind} {subcheck}: {message}")
         failed = sum(session.failed() for session in members) + sum(kind == "FAIL" for kind, _ in extra)
