@@ -262,9 +262,14 @@ for { set index 0 } { $index < $chain_count } { incr index } {
 }
 close $report
 
-# Buffers that only carried a hop of the old order
+# Buffers that only carried a hop of the old order. They are taken in the
+# order of their names: a database object's Tcl handle holds its address,
+# so sorting the handles gave an order, and with it the reuse of the freed
+# object IDs, that changed from run to run.
 set removed 0
-set remaining [lsort -unique $path_buffers]
+set remaining [lmap name [lsort -unique [lmap buffer $path_buffers { $buffer getName }]] {
+  $block findInst $name
+}]
 set swept 1
 while { $swept } {
   set swept 0
