@@ -28,7 +28,7 @@ and their own figures are in their run records
 (``runs/full_05_release_1_1.rst``, ``runs/full_04_signed_off.rst``). The
 clock latency of release 1.1 is lower than release 1.0's (core_clk
 insertion 323.7 ps at SS against 334.3), so a top balanced to 1.0's views
-must take 1.1's. Section 8 lists what stays open for the chip.
+must take 1.1's. Section 9 lists what stays open for the chip.
 
 Placement on the chip
 =====================
@@ -427,6 +427,10 @@ luino_fba_model_func.sdc  functional constraints with     timing with the models
 luino_fba_pins.tcl        place_pin for every signal      matching pins on the         supply pins, which are the
                           pin, with its size              channel tile and in          LEF's straps
                                                           chip routing
+luino_fba_spares.txt      every spare cell: instance,     choosing spares for a        cells that are not spares
+                          master, lower-left corner,      metal-only ECO (section 8)
+                          orientation, and the level
+                          each input is tied to
 ========================  ==============================  ===========================  ===========================
 
 Limits of the views
@@ -486,6 +490,58 @@ constraints.
 The netlist is one flat module with escaped hierarchical names. It leaves
 out the physical-only cells and the supply nets, and its SRAM instances need
 the project's own models (``tb/models/``) in simulation.
+
+Metal-only ECOs
+===============
+
+Spare cells
+-----------
+
+The block carries spare-cell clusters over its logic for changes made in
+metal once the base layers are taped out (specification, *Floorplan and
+clocking*, *Spare cells*). Each cluster holds three SDFHx1 flops, three
+NAND2, three NOR2, four inverters, an XOR2, two AO22, an AOI21, an OAI21
+and a BUFx8, all RVT, and a TIEHI and a TIELO that hold every input. Every
+flop lies within 25 um of a spare of each kind. The spare flops' clock pins
+are tied low and they are on no scan chain. ``luino_fba_spares.txt`` lists
+every spare with its master, place and ties, and ``make check-views`` reads
+it back against the routed DEF.
+
+How an ECO uses them
+--------------------
+
+An ECO on the routed block changes only wires and vias. It starts from the
+routed database and its spare list:
+
+1. Synthesise the changed RTL and compare the changed registers' fan-in
+   cones with the block's netlist; no tool here computes the patch.
+2. For each new gate or flop, take a spare of the same kind from the
+   cluster nearest to the cells it joins, by the list's coordinates.
+3. In one OpenROAD session on the routed database: clear dont_touch on the
+   chosen spares and on their cluster's tie nets, take the used inputs off
+   the tie nets and onto their functional nets, put the outputs on their
+   loads, and destroy the wires of every net whose pins changed. A spare
+   flop's clock pin goes onto the nearest leaf net of its clock, and its SI
+   and SE onto a scan chain where the new bit is to be tested.
+4. Route the changed nets incrementally (global route with
+   -start_incremental and -end_incremental, then detailed route), as the
+   block's own ECO stage (``flow/eco.tcl``) does for its repairs, and write
+   the database, GDS and views again.
+5. Check that no cell moved or changed master (the spare check's
+   ``--reference`` compares the spares with the legalized placement), then
+   time both modes with extracted parasitics, rerun the clock report where
+   a flop joined a leaf net, run the scan flush, and sign off.
+
+Unused inputs of a used cluster stay on their ties. A change larger than
+the spares near it needs new base layers.
+
+Power delivery limits
+---------------------
+
+The block places no decap cells: its rows hold tap cells and plain fillers
+only, because decap cells placed after routing can break spacing to the
+signal wires. Only static IR drop was analysed (section 2.5); dynamic drop
+was not, and the chip's grid and decap must cover it.
 
 Open items
 ==========

@@ -904,6 +904,81 @@ mem\_ AR (54), R (140), each bus with its least significant bit to the south.
 The north edge holds the clocks, resets, SFN ticks, csr\_ and scan pins on M5,
 with core_clk at the middle. No pin stands on the east or south edge.
 
+Spare cells
+-----------
+
+Once the base layers are taped out, a change of function can only be made
+in metal, from cells that are already placed. The block therefore carries
+clusters of spare cells over its logic, all RVT (the flavour of least
+leakage of the three that the block uses), with every input tied and every
+output open. ``flow/spares.tcl`` places them after global placement, once
+the scan chains are stitched, and the placement step's legalizer puts them
+on the rows; the clock step makes them FIRM, and they and their tie nets are
+dont_touch, so no repair step uses, resizes, moves or deletes them.
+
+The mix is sized for the change that a metal-only ECO is expected to carry:
+one control field of up to three register bits, each with a load-or-hold
+mux as its next state, an enable or condition term, a compare or parity
+bit, the field's read-back into the register read mux, and one new signal
+carried to where it is used. One cluster holds that.
+
+=======================  =====  ===============================================
+Kind (cell)              Count  Why it is there
+=======================  =====  ===============================================
+SDFHx1                   3      the register bits, as the design's own scan
+                                flop, so that a new bit has the same timing and
+                                can join a chain
+NAND2x1                  3      conditions, enables and the read-back gating;
+                                with the inverters, any function
+NOR2x1                   3      the same in the other polarity
+INVx1                    4      polarity and mux selects
+XOR2x1                   1      a compare, parity or toggle bit in one cell
+AO22x1                   2      the 2:1 load-or-hold mux (with an inverter on
+                                the select) and merges into a read-back mux
+AOI21x1                  1      a one-stage and-or condition
+OAI21x1                  1      a one-stage or-and condition
+BUFx8                    1      a buffer strong enough to drive a new net
+                                across the block, in 0.65 um of row
+TIEHIx1, TIELOx1         1, 1   hold every spare input
+=======================  =====  ===============================================
+
+A cluster is 19 spares and two ties, 2.73 um2. Each input is tied to the
+level that leaves the gate's off transistors in series, for the least
+leakage: the NAND, OAI, inverter, XOR, AO22 and buffer inputs low, the NOR
+and AOI inputs high. A spare flop's D, SI, SE and clock pins are low.
+
+The count follows from reach, not from a gate budget: every flop of the
+design lies within 25 um (Manhattan, centre to centre) of at least one spare
+of each kind. The clusters stand on a square lattice turned by 45 degrees,
+with points 36 um apart on each axis and a second set at the cells'
+centres, so that every point of the core lies within 18 um of a lattice
+point; the other 7 um cover a cluster's own width over two rows and
+legalization. A lattice point inside a macro or its halo moves to the
+nearest row outside it, a point with no flop within 18 um is dropped, and a
+flop left beyond 18 um after that gets a cluster at its own place. The
+pattern thus follows the logic: the west logic, the columns between the
+SRAMs and the region of the regional gates each get clusters where their
+flops are. At the placement of commit a80115b this gives 63 clusters (48 on
+the lattice and 15 added), 1,197 spares with 126 ties, about 2% of the
+standard-cell area, within the project's bounds of 1% to 3%.
+
+A spare flop's clock pin is tied low, and the flop is on no scan chain. On
+a leaf net it would be a sink that the tree builder balances and
+reconnects, which a dont_touch flop stops (ODB-0370), and it would move the
+tree's figures away from those of the functional sinks; with its clock tied
+the four trees are exactly the functional ones and the spare flops never
+toggle. An ECO that uses a spare flop takes its clock pin off the tie and
+onto the nearest leaf net of the wanted clock (every cluster lies within
+about 18 um of that domain's flops, and so of their leaf nets), and, where
+the new bit is to be tested, puts it into the nearest chain by its SI and
+SE pins; hold and the clock report are then run again.
+
+``make check-spares`` reads the routed database against the legalized
+placement and fails when a spare is missing, unplaced, resized, moved,
+connected to anything but its cluster's tie, or not dont_touch, or when a
+flop lies more than 25 um from a spare of some kind; it prints the count of
+each kind, the spares' area and share, and the worst distance.
+
 Clock tree
 ----------
 

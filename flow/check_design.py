@@ -41,6 +41,9 @@ def run_mode(odb, sdc, mode, work, grid_only):
     return result.returncode, result.stdout + result.stderr, log_path
 
 
+SPARE_CLOCK = re.compile(r"^spare_c\d+_sdfh_\d+/CLK$")
+
+
 def judge(mode, returncode, text):
     misses = []
     if returncode != 0 or "CHECK done" not in text:
@@ -52,9 +55,26 @@ def judge(mode, returncode, text):
 
     setup = re.search(r"CHECK setup begin\n(.*?)CHECK setup end", text, re.DOTALL)
     if setup:
-        for line in setup.group(1).splitlines():
-            if line.strip():
-                misses.append(f"{mode}: check_setup: {line.strip()}")
+        lines = [line for line in setup.group(1).splitlines() if line.strip()]
+        # Spare flops hold their clock pin low on purpose (flow/spares.tcl):
+        # a list of unclocked register pins is accepted only when every pin
+        # in it is such a spare clock pin.
+        kept = []
+        index = 0
+        while index < len(lines):
+            header = re.match(r"Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.", lines[index].strip())
+            if header:
+                count = int(header.group(1))
+                pins = [line.strip() for line in lines[index + 1:index + 1 + count]]
+                if len(pins) == count and all(SPARE_CLOCK.match(pin) for pin in pins):
+                    print(f"NOTE {mode}: {count} unclocked register pins, all clock pins of spare flops "
+                          f"tied low")
+                    index += 1 + count
+                    continue
+            kept.append(lines[index])
+            index += 1
+        for line in kept:
+            misses.append(f"{mode}: check_setup: {line.strip()}")
 
     for line in text.splitlines():
         if line.startswith("CHECK ") and not re.match(

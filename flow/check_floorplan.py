@@ -133,7 +133,8 @@ def driver(net):
 
 
 def is_scan_flop(inst):
-    return inst.getMaster().getName().startswith("SDFH")
+    # Spare flops (flow/spares.tcl) are on no chain
+    return inst.getMaster().getName().startswith("SDFH") and not inst.getName().startswith("spare_c")
 
 
 def clock_roots(net, cache):

@@ -1,6 +1,7 @@
 # ============================================================================
 # layout_picture.py : routed block by unit, with macros and gates
 # ============================================================================
+# Spare-cell clusters (spare_c*) are marked apart from the units' cells.
 # Run as: openroad -python -exit layout_picture.py DATABASE.odb SHAPES.txt
 #   then: klayout -zz -r layout_picture.py -rd shapes=SHAPES.txt -rd out=PICTURE.png
 # OpenROAD reads the database and KLayout draws, because only KLayout has
@@ -80,6 +81,7 @@ def extract(database_path, shapes_path):
     macros = {}
     gates = {}
     cells = []
+    spares = {}
     for inst in block.getInsts():
         if not inst.isPlaced():
             continue
@@ -87,7 +89,12 @@ def extract(database_path, shapes_path):
         name = inst.getName()
         box = inst.getBBox()
         corners = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
-        if master.isBlock():
+        if name.startswith("spare_c"):
+            cluster = name.split("_")[1]
+            known = spares.get(cluster, corners)
+            spares[cluster] = (min(known[0], corners[0]), min(known[1], corners[1]),
+                               max(known[2], corners[2]), max(known[3], corners[3]))
+        elif master.isBlock():
             path = next((path for path in MACROS if name.startswith(path + "/")), None)
             if path is None:
                 fail(f"macro {name} is not one of the ten SRAMs")
@@ -111,7 +118,10 @@ def extract(database_path, shapes_path):
             shapes.write(f"gate {path} {' '.join(map(str, corners))}\n")
         for cell in cells:
             shapes.write(f"cell {' '.join(map(str, cell))}\n")
-    print(f"layout_picture: {len(cells)} cells, {len(macros)} macros, {len(gates)} gates")
+        for cluster, corners in sorted(spares.items()):
+            shapes.write(f"spare {cluster} {' '.join(map(str, corners))}\n")
+    print(f"layout_picture: {len(cells)} cells, {len(macros)} macros, {len(gates)} gates, "
+          f"{len(spares)} spare clusters")
 
 
 # ----------------------------------------------------------------------------
@@ -135,6 +145,7 @@ def read_shapes(shapes_path):
     macros = {}
     gates = {}
     cells = []
+    spares = []
     die = None
     units_per_micron = None
     with open(shapes_path) as shapes:
@@ -150,16 +161,18 @@ def read_shapes(shapes_path):
                 gates[fields[1]] = [int(value) for value in fields[2:]]
             elif fields[0] == "cell":
                 cells.append([int(value) for value in fields[1:]])
+            elif fields[0] == "spare":
+                spares.append([int(value) for value in fields[2:]])
             else:
                 fail(f"unknown line in {shapes_path}: {line.strip()}")
     if die is None or units_per_micron is None:
         fail(f"{shapes_path} has no die area")
     check_complete(macros, gates)
-    return units_per_micron, die, macros, gates, cells
+    return units_per_micron, die, macros, gates, cells, spares
 
 
 def draw(shapes_path, picture_path):
-    um, die, macros, gates, cells = read_shapes(shapes_path)
+    um, die, macros, gates, cells, spares = read_shapes(shapes_path)
 
     layout = pya.Layout()
     layout.dbu = 1.0 / um
@@ -176,6 +189,7 @@ def draw(shapes_path, picture_path):
     die_shapes = layer(0, 0x000000, filled=False)
     macro_units = sorted({owning_unit(path) for path in MACROS})
     macro_shapes = {unit: layer(blend(UNITS[unit][2], 0.3), 0x303030, width=2) for unit in macro_units}
+    spare_shapes = layer(0xFFFFFF, 0x000000, width=2)
     gate_shapes = layer(0xE00000, 0x000000)
     ring_shapes = layer(0, 0xE00000, width=2, filled=False)
     backgrounds = layer(0xFFFFFF, 0xFFFFFF)
@@ -231,6 +245,10 @@ def draw(shapes_path, picture_path):
             centre_x = min((x0 + x1) / 2, die[2] - 2 * um - text_length(name, MACRO_TEXT) / 2)
             backed_text(name, centre_x, y0 - 3 * um, MACRO_TEXT, centred=True)
 
+    # Spare clusters, each a white box with a black frame around its cells
+    for x0, y0, x1, y1 in spares:
+        spare_shapes.insert(pya.Box(int(x0 - um), int(y0 - um), int(x1 + um), int(y1 + um)))
+
     # Regional gates, ringed
     cluster = pya.Box()
     for path in GATES:
@@ -259,7 +277,12 @@ def draw(shapes_path, picture_path):
     y -= 6 * um
     gate_shapes.insert(pya.Box(legend_x, int(y - um), legend_x + 4 * um, int(y + um)))
     text("regional clock gate", legend_x + 3 * um, y, under=0xE00000)
-    y -= 10 * um
+    y -= 6 * um
+    if spares:
+        spare_shapes.insert(pya.Box(legend_x, int(y - 1.5 * um), legend_x + 4 * um, int(y + 1.5 * um)))
+        text(f"spare cluster ({len(spares)})", legend_x + 3 * um, y, under=0xFFFFFF)
+        y -= 6 * um
+    y -= 4 * um
 
     # Gate cluster inset
     inset_width, inset_height = INSET_SIZE[0] * um, INSET_SIZE[1] * um

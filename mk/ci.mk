@@ -104,11 +104,12 @@ flow-selftest:
 	@grep -q "west-edge order" $(FLOW_SELFTEST)/check_floorplan.log || { echo "FAIL check_floorplan missed the pin order"; exit 1; }
 	@if $(PYTHON) flow/check_design.py --odb $(FLOW_SELFTEST)/bad_design.odb \
 	      --sdc $(FLOW_SELFTEST)/bad_func.sdc:func --work $(FLOW_SELFTEST)/design > $(FLOW_SELFTEST)/check_design.log 2>&1; then \
-	  echo "FAIL check_design passed overlapping macros, an open supply and a constraint that matches nothing"; exit 1; \
+	  echo "FAIL check_design passed overlapping macros, an open supply, an unclocked flop and a constraint that matches nothing"; exit 1; \
 	fi
 	@grep -q "overlaps" $(FLOW_SELFTEST)/check_design.log || { echo "FAIL check_design missed the macro overlap"; exit 1; }
 	@grep -q "is not on a POWER net" $(FLOW_SELFTEST)/check_design.log || { echo "FAIL check_design missed the open supply"; exit 1; }
 	@grep -q "scan_outs" $(FLOW_SELFTEST)/check_design.log || { echo "FAIL check_design missed the constraint that matches nothing"; exit 1; }
+	@grep -q "check_setup: Warning: There are 190 unclocked" $(FLOW_SELFTEST)/check_design.log || { echo "FAIL check_design took an unclocked functional flop for a spare"; exit 1; }
 	@echo "flow-selftest: both checks failed on their damaged inputs as expected"
 
 # Every case runs, on one thread each, even after one has failed. The scan

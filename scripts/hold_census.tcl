@@ -600,8 +600,13 @@ if { $before != "" } {
 }
 
 set all_hold 0
+set spare_cells 0
 set buffers [list]
 foreach inst [$block getInsts] {
+  if { [string match "spare_c*" [$inst getName]] } {
+    incr spare_cells
+    continue
+  }
   if { ![is_hold_buffer $inst] } {
     continue
   }
@@ -617,6 +622,7 @@ foreach name [dict keys $earlier] {
   }
 }
 emit [format "%-24s %d" "hold buffers in database" $all_hold]
+emit [format "%-24s %d (not counted: none is a hold buffer)" "spare cells in database" $spare_cells]
 if { $before != "" } {
   emit [format "%-24s %d" "removed since before" $removed]
 }

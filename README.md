@@ -167,7 +167,7 @@ folder (Full 05).
 | `make model` | the two Murphi models (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | flow stages, a database saved after each |
 | `make signoff` | every stage to GDS, the ECO, the hand-off views, then `signoff run` and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for each mode and for the models, pin placement in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for each mode and for the models, pin placement and the spare-cell list in `build/handoff/` |
 | `make grt` | the flow to global route, where clock-step changes are judged before a detailed route |
 | `make check-clocks` | the clock report: insertion, skew, gate spread, gated share, enables, and slew at every clock-tree pin (at most 100 ps), one session a mode and corner |
 | `make check-power` | sign-off's power split into SRAM views and allowance, clock network, flops, hold buffers and logic (`build/checks/power.txt`) |
@@ -175,7 +175,8 @@ folder (Full 05).
 | `make checks-selftest` | every project check run once on a bad input, each expected to fail |
 | `make check-views` | reads every hand-off view back with the tool that uses it (`make views-selftest` shows it failing on damaged views) |
 | `make tests-owed` | RTL-only checks with bound checkers and a skewing synchronizer model (`make tests-owed-selftest` shows them failing) |
-| `make eco` | the scripted ECO on the routed database, part of `make signoff`: it repairs shift-mode hold, slew and far clock sinks on the routed parasitics, and leaves the database as it is when nothing is broken |
+| `make eco` | the scripted ECO on the routed database, part of `make signoff`: on the routed parasitics, with both modes merged, it repairs hold below `ECO_HOLD_TARGET` (15 ps), slew and far clock sinks, and leaves the database as it is when nothing is below the target |
+| `make check-spares` | the spare-cell check: every spare present, tied, unresized and unmoved since legalization, and every flop within 25 um of a spare of each kind (`SPARE_DB`, `SPARE_REFERENCE`) |
 | `make layout-picture` | the picture above, `runs/luino_fba_layout.png`, from `PICTURE_DB` |
 | `make layout-image` | the routed metal picture in `runs/` from the GDS |
 
@@ -193,7 +194,7 @@ folder.
 | `model/` | the Python reference model, its vector generator and self-checks, and the Murphi models |
 | `tests/cases/` | generated vectors (with their generator) and the checks' bad inputs |
 | `flow/` | flow settings, Tcl and Python stage scripts, constraints by mode |
-| `scripts/` | the project's own checks: reset simulation, scan flush, clock report, power split, hold census, SLVT share, utilization |
+| `scripts/` | the project's own checks: reset simulation, scan flush, clock report, power split, hold census, spare cells, SLVT share, utilization, view read-back |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `runs/signoff.csv` | sign-off's recorded figures, written by `signoff run --record` |
 | `doc/` | specification, interface, integration note and review |
