@@ -223,7 +223,8 @@ Full 02 then showed four more (I-07 to I-10), and Full 03 two more (I-11,
 I-12); each was fixed where it arose, and the scripted ECO on the routed
 database stays in make signoff for what routing alone may break. The
 records of Full 04 (release 1.0) gave four more for release 1.1 (I-13 to
-I-16). The rows are listed below.
+I-16), and those of Full 05 (release 1.1) and of a repeat of its commit
+three more for release 1.2 (I-17 to I-19). The rows are listed below.
 
 ======  ==============================================  ===============================================  ==============================
 ID      Failing case                                    Fix                                              Covered by
@@ -310,4 +311,23 @@ I-16    The finish step printed core_clk insertion      The finish step holds sc
         constraints the root muxes pass scan_clk, and   database the figures then read 334.3 ps and
         the latest arrival over all clocks was          78.2 ps at SS, as the clock report does.
         scan_clk's.                                     Full 05: 323.7 ps and 59.4 ps in both.
+I-17    Full 05 held +9.0 ps of hold at FF on an SRAM   The ECO times both modes, merged, on the         Full 07, sign-off slack
+        write-data input; at global route the same      routed parasitics and repairs every endpoint     hold/func and hold/shift at FF
+        path had +24.5 ps. The estimate put 21.0 fF on  below 15 ps at FF. Full 07: 18 endpoints, 19
+        the launching net where extraction found 13.7,  buffers, +8.7 ps before and +14.9 ps after in
+        so routed data paths were faster. The ECO       both modes.
+        timed shift mode only, where OpenSTA passes no
+        edge through ICGs with SE held at 1, and saw
+        +20.2 ps.
+I-18    Two runs of one commit parted at the            The old hop buffers are taken in name order      record repeat_01 in runs/:
+        detailed route. The clock step removed the      (commit f9c402a). Two clock steps and two        routed DEFs identical
+        old scan-hop buffers in the order of their      global routes from one placement give
+        Tcl handles, which hold addresses, so freed     byte-identical databases.
+        instance IDs went to other repair buffers in
+        each run, and the router takes objects in ID
+        order.
+I-19    Full 07's hand-off spare list left out the      The list gives the tie cells too (commit         make check-views, sub-check
+        clusters' TIEHI and TIELO cells, and the        25c6ff8).                                        spares, on Full 07's database
+        read-back against the routed DEF reported
+        them as spares missing from the list.
 ======  ==============================================  ===============================================  ==============================

@@ -20,15 +20,16 @@ commit 63399ec, sign-off configuration of commit 2355c54), and from the
 hand-off views that it built, except where the second full run, Full 02
 (flow of commit c321bdf), is named. Figures that are the specification's
 are marked as such. Neither run is signed off. The released block, release
-1.1, is the routed block of the fifth full run, Full 05 (flow of commit
-c2dfee8), which sign-off passes in both modes; release 1.0 was Full 04 (flow
-of commit c975e47). The outline, pins and supply straps of both are those of
-Full 01, since the floorplan, pin placement and grid scripts did not change,
-and their own figures are in their run records
-(``runs/full_05_release_1_1.rst``, ``runs/full_04_signed_off.rst``). The
-clock latency of release 1.1 is lower than release 1.0's (core_clk
-insertion 323.7 ps at SS against 334.3), so a top balanced to 1.0's views
-must take 1.1's. Section 9 lists what stays open for the chip.
+1.2, is the routed block of the seventh full run, Full 07 (flow of commit
+f9c402a), which sign-off passes in both modes; release 1.1 was Full 05 (flow
+of commit c2dfee8) and release 1.0 Full 04 (flow of commit c975e47). The
+outline, pins and supply straps of all three are those of Full 01, since the
+floorplan, pin placement and grid scripts did not change, and their own
+figures are in their run records (``runs/full_07_release_1_2.rst``,
+``runs/full_05_release_1_1.rst``, ``runs/full_04_signed_off.rst``). Release
+1.2 adds spare cells (section 8) and changes the clock latency little
+(core_clk insertion 318.2 ps at SS against 323.7 in 1.1), but a top must
+take 1.2's views. Section 9 lists what stays open for the chip.
 
 Placement on the chip
 =====================
@@ -546,11 +547,11 @@ was not, and the chip's grid and decap must cover it.
 Open items
 ==========
 
-Release 1.1 (Full 05) is signed off in both modes. What stays open for the
-chip is listed below with Full 05's figures.
+Release 1.2 (Full 07) is signed off in both modes. What stays open for the
+chip is listed below with Full 07's figures.
 
 =============================  ==================================================
-Item                           Full 05
+Item                           Full 07
 =============================  ==================================================
 DRC                            no marker of a judged rule in the 74 of 368
                                windows that sign-off samples; other windows
@@ -559,6 +560,11 @@ LVS                            metal and vias traced to the cells' pins, no
                                device check (the kit has no LVS deck)
 SRAM views                     typical corner only, no layout; paths through
                                the macros and their power are estimates
-Hold at FF                     +9.0 ps in both modes, on one SRAM write-data
-                               input; the project's release target is +10
+Hold at FF                     +14.9 ps in both modes, at an SRAM address
+                               input whose view is typical only
+Spare flops                    clock pins tied low and on no chain: an ECO that
+                               uses one wires its clock to a leaf net and runs
+                               hold and the clock report again
+Power delivery                 no decap cells; static IR drop only, dynamic
+                               drop not analysed
 =============================  ==================================================

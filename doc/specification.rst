@@ -93,6 +93,52 @@ FF in func mode is +9.0 ps, 1.0 ps short of +10, on one SRAM write-data
 input. The project's run record of Full 05 gives its figures, and commit
 c2dfee8 rebuilds it.
 
+Release 1.2 adds spare cells for metal-only ECOs (section *Floorplan and
+clocking*, *Spare cells*) and repairs hold on the routed parasitics, on the
+same frozen RTL, outline, pins and limits. Every target of release 1.1
+still holds, together with the targets below, which are the project's own.
+The hold-buffer and area targets count the block without its spares.
+
+==============================================  ===================  ======================
+Figure (routed block)                           Release 1.1          Release 1.2 target
+==============================================  ===================  ======================
+Spare cells                                     none                 the cluster mix of
+                                                                     *Spare cells*, 1% to 3%
+                                                                     of the standard-cell
+                                                                     area, every flop within
+                                                                     25 um of a spare of
+                                                                     each kind, all present
+                                                                     and untouched
+Hold WNS at FF, func and shift                  +9.0 and +9.0 ps     at least +10 ps each
+Setup and hold WNS, both modes, SS, TT, FF      no violation         no violation
+Hold buffers, spares not counted                2,335                at most 3,600
+Standard-cell area, spares not counted          8,768.8 um2          below 9,000 um2
+core_clk skew, SS and FF, functional sinks      59.4 and 41.7 ps     at most 72 ps each
+Slew at every pin of the four clock trees,      76.9 ps              at most 100 ps
+each mode and corner
+Scan chains                                     16, balanced         16, balanced, scan
+                                                                     flush passing
+==============================================  ===================  ======================
+
+Release 1.2's hold repair addresses the cause of release 1.1's miss: the
+flow repairs hold before routing on parasitics estimated from the global
+route, which put more capacitance on signal wires than extraction finds, so
+routed data paths came out faster. The ECO stage now times both modes on
+the routed parasitics and repairs every endpoint below 15 ps at the fast
+corner (``ECO_HOLD_TARGET``), 5 ps over the target for the router's
+run-to-run spread.
+
+Release 1.2 is the routed block of the seventh full run, Full 07 (flow of
+commit f9c402a on this RTL), one ``make signoff`` from a fresh clone with an
+empty build folder, which gave SIGNOFF PASS in both modes. It meets every
+target of the table: 1,323 spare cells in 63 clusters (1.96% of the
+standard-cell area, worst distance 19.6 um), hold at FF +14.9 ps in both
+modes, 2,382 hold buffers, 8,770.6 um2 of standard cells without the spares
+(8,942.4 um2 with them), core_clk skew 55.9 and 44.5 ps, and clock-tree
+slew at most 74.2 ps. The project's run record of Full 07 gives its
+figures, and commit 25c6ff8 rebuilds it with the project checks as run on
+it.
+
 Units and pipeline
 ==================
 

@@ -97,4 +97,33 @@ No other flow script sorts database handles: the other ``lsort`` calls of
 Detailed routing twice
 ======================
 
-To be filled in from Full 07.
+Full 07 (commit f9c402a, 12 threads) routed its global-route database once
+inside its ``make signoff``. A copy of its build folder up to the clock
+step, in another folder (``rep7``, a copy of the same checkout), ran
+``make route NUM_CORES=12`` while Full 07's sign-off run, a CI run and the
+release run shared the machine. Both runs' databases were written out as
+DEF by OpenROAD's ``write_def`` and compared.
+
+=====================================  ======================  ======================
+Figure                                 Full 07                 rep7
+=====================================  ======================  ======================
+5_1_grt SHA-1                          95ceac35d93a4a85058e    95ceac35d93a4a85058e
+Violations after each pass             17,544, 1,726, 819,     17,544, 1,726, 819,
+                                       14, 2, 2, 0             14, 2, 2, 0
+Route time                             50 min                  76 min (shared machine)
+5_2_route SHA-1                        6a06580d958fbd7f078a    6a06580d958fbd7f078a
+5_3_fillcell SHA-1                     3d16528a8ef89204adda    3d16528a8ef89204adda
+Routed DEF (1,318,658 lines), SHA-1    175466e53fd9ec9aada8    175466e53fd9ec9aada8
+=====================================  ======================  ======================
+
+The global route ran again in ``rep7`` as well (the copied database was
+older than the clock step's touched files) and gave the same database, so
+one global-route database was routed twice. The two routed DEFs are
+byte-identical, and so are the routed databases: at a fixed thread count
+the detailed router repeats, and with the removal order fixed the flow
+repeats from synthesis to detailed route. The run time, not the result,
+depends on the load of the machine.
+
+Not shown here: a second run of the stages after routing (final report,
+ECO, views), which take no address-ordered step of the project's own; the
+ECO's repair and route use the same tools as the clock step and the route.

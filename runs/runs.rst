@@ -8,7 +8,9 @@ corner's hold in ps, overflow is global routing's, DRC is the detailed
 router's count, and area is the standard-cell area in um2. For the full runs
 the slack columns are sign-off's own: setup of func at SS, and the worst
 hold of all modes (shift; func holds +1.1 ps at FF in Full 01, +7.8 ps in
-Full 02, +11.6 ps in Full 03, +11.3 ps in Full 04 and +9.0 ps in Full 05).
+Full 02, +11.6 ps in Full 03, +11.3 ps in Full 04, +9.0 ps in Full 05 and
++14.9 ps in Full 07). From Full 07 on, the area column leaves out the spare
+cells.
 
 =======================  =========  ========  ======  =======  ========  =====  =======  ================================
 Run                      Stage      WNS       TNS     Hold     Overflow  DRC    Area     Record
@@ -38,4 +40,11 @@ cts 07 E4 (halves)       global rt  +36.8     0       +19.8    0         n/a    
 cts 07 E6 (groups of 6)  global rt  +34.0     0       +20.0    0         n/a    n/a      cts_07_leaf_order_and_tree_drive.rst
 full 05 (make signoff)   sign-off   +78.8     0       +9.0     0         0      8,769    full_05_release_1_1.rst
 release 1.1 (--release)  sign-off   +78.8     0       +9.0     0         0      8,769    release_1_1.rst
+repeat r1 (of full 05)   global rt  n/a       n/a     n/a      n/a       n/a    n/a      repeat_01_object_order.rst
+repeat rA, rB (no ASLR)  clock      n/a       n/a     n/a      n/a       n/a    n/a      repeat_01_object_order.rst
+repeat rF1, rF2 (fixed)  global rt  n/a       n/a     n/a      n/a       n/a    n/a      repeat_01_object_order.rst
+full 06 (spares)         detail rt  stopped   n/a     n/a      0         n/a    n/a      full_07_release_1_2.rst
+full 07 (make signoff)   sign-off   +77.3     0       +14.9    0         0      8,771    full_07_release_1_2.rst
+full 07, route again     detail rt  n/a       n/a     n/a      0         0      n/a      repeat_01_object_order.rst
+release 1.2 (--release)  sign-off   +77.3     0       +14.9    0         0      8,771    release_1_2.rst
 =======================  =========  ========  ======  =======  ========  =====  =======  ================================

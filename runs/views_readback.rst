@@ -56,6 +56,13 @@ spef       .v, _func.sdc,            OpenSTA   each corner's SPEF read on the li
            _slow.spef, _fast.spef              every driven net with a load annotated
                                                (report_parasitic_annotation), and a timing
                                                summary before and after the SPEF
+spares     _spares.txt, and the      Python    every spare_c cell of the DEF in the list and
+           routed DEF                          back, each with the list's master, lower-left
+                                               corner and orientation, each listed input on
+                                               its cluster's tie net and no other spare pin
+                                               on a net but the ties' outputs (since release
+                                               1.2; passes on Full 07's views from commit
+                                               25c6ff8)
 =========  ========================  ========  ==============================================
 
 Every line of every session log must be a result line of the check's own
