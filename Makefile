@@ -6,6 +6,12 @@ SHELL := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
 
 NUM_CORES    ?= 8
+# The flow repeats byte for byte only at a fixed thread count. Release 1.2
+# (Full 07) was built at 12 threads, and its layers are the base of every
+# metal-only change, so the base variant is always built at 12, whatever
+# NUM_CORES says; NUM_CORES sets the threads of the checks and other variants.
+BASE_THREADS  = 12
+FLOW_THREADS  = $(if $(filter base,$(FLOW_VARIANT)),$(BASE_THREADS),$(NUM_CORES))
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
 PYTHON       ?= python3
@@ -26,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=flow/config.mk \
          WORK_HOME=$(FLOW_WORK) \
          FLOW_VARIANT=$(FLOW_VARIANT) \
-         NUM_CORES=$(NUM_CORES) \
+         NUM_CORES=$(FLOW_THREADS) \
          LUINO_RTL_FILES="$(RTL_FILES)" \
          DONT_USE_CELLS="$(DONT_USE)"
 

@@ -164,8 +164,9 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
-estimate_parasitics -global_routing
-eco_figures $report "after (estimated)"
+# The figure after the repair comes from the final report on the extracted
+# parasitics (mk/eco.mk adds it to eco.rpt): an estimate from the global
+# route reads tens of ps below sign-off's hold at the fast corner.
 close $report
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

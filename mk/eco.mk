@@ -22,7 +22,8 @@ ECO_SOURCE_SDC  = $(FLOW_RESULTS)/6_routed.sdc
 eco: finish
 	@$(MAKE) --no-print-directory eco-run
 
-# Redone when the ECO's inputs or the finish stage change
+# Redone when the ECO's inputs or the finish stage change. With a repair,
+# eco.rpt ends with the final report's figures on the extracted parasitics.
 eco-run:
 	@hash=$$( { cat $(ECO_INPUTS) $(STAMPS)/finish; } | sha256sum | cut -d' ' -f1 ); \
 	if [ "$$(cat $(STAMPS)/eco 2>/dev/null)" = "$$hash" ] && [ -e $(FLOW_RESULTS)/6_final.odb ]; then \
@@ -48,7 +49,10 @@ eco-run:
 	  1) cp $(ECO_SOURCE_SDC) $(FLOW_RESULTS)/6_1_fill.sdc && \
 	     rm -f $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_1_merged.gds && \
 	     cp $(ECO_SOURCE_SDC) $(FLOW_RESULTS)/6_final.sdc && \
-	     $(ORFS) do-6_report && $(ORFS) do-gds || exit 1 ;; \
+	     $(ORFS) do-6_report && $(ORFS) do-gds || exit 1; \
+	     awk '$$1 == "slow" || $$1 == "fast" { printf "after    %s corner, extracted: hold WNS %8.1f ps, setup WNS %8.1f ps\n", $$1, $$4, $$2; n++ } \
+	          END { exit n != 2 }' $(FLOW_REPORTS)/6_final_timing.rpt >> $(FLOW_REPORTS)/eco.rpt \
+	       || { echo "FAIL eco: no extracted figure of both corners in 6_final_timing.rpt"; exit 1; } ;; \
 	  *) echo "FAIL eco: the ECO wrote no verdict in $(FLOW_REPORTS)/eco_changed"; exit 1 ;; \
 	esac; \
 	echo "$$hash" > $(STAMPS)/eco
