@@ -331,3 +331,36 @@ I-19    Full 07's hand-off spare list left out the      The list gives the tie c
         read-back against the routed DEF reported
         them as spares missing from the list.
 ======  ==============================================  ===============================================  ==============================
+
+Metal revision 1 review
+=======================
+
+The plan of metal revision 1 (release 1.3), a change of function made from
+release 1.2's spare cells in metal only, had one review pass before the
+change was made. Its five findings are listed below with the test or run
+that covers each.
+
+======  ==============================================  ===============================================  ==============================
+ID      Failing case                                    Fix                                              Covered by
+======  ==============================================  ===============================================  ==============================
+E-01    The bench of release 1.2 expects STATUS =       The two expectations read 32'h7 in the           bench of the changed block
+        32'h3 after a reset and at the end of           patched bench, listed as changed tests.          (12 runs)
+        reset_noc; with STATUS[2] = 1 at idle the
+        changed block reads 32'h7.
+E-02    memrd_busy lies inside frame_busy's range, so   idle = !(frame_busy | memwr_busy). The broken    the three [[fault]] entries of
+        a broken copy without it behaves the same and   copies drop frame_busy, drop memwr_busy, or      the changed block (faults);
+        is never caught.                                keep the ID's low byte; the idle run holds       idle run
+                                                        write responses past the last symbol.
+E-03    The incremental router on a routed database     Every net that the ECO leaves alone is made a    frozen, layers V5 to M7 and
+        moves neighbours and the clock trunks on M5     special net in a scratch design read from the    base_layers unchanged
+        and M6 and cannot lower its top layer, so       DEF; only the changed nets are routed, on M2
+        frozen layers above M5 would fail.              to M5, and their wires are copied into the
+                                                        patched database.
+E-04    The flow's default is 8 threads and release     The base variant is always built at 12           base-digest (make metal1);
+        1.2 was built at 12; a rebuild at 8 gives       threads; the reference digest is release 1.2's   run record metal1_base_rebuild
+        other base layers, and a digest taken from a    own final DEF.
+        new run only compares the rebuild with itself.
+E-05    The four-state reset simulation reads no        The first access after each reset in the main    bench and gate simulation of
+        register and csr_rdata has no reset, so it      bench is a STATUS read.                          the changed block
+        cannot show the new bit known after reset.
+======  ==============================================  ===============================================  ==============================

@@ -29,7 +29,10 @@ figures are in their run records (``runs/full_07_release_1_2.rst``,
 ``runs/full_05_release_1_1.rst``, ``runs/full_04_signed_off.rst``). Release
 1.2 adds spare cells (section 8) and changes the clock latency little
 (core_clk insertion 318.2 ps at SS against 323.7 in 1.1), but a top must
-take 1.2's views. Section 9 lists what stays open for the chip.
+take 1.2's views. Release 1.3 is metal revision 1 of release 1.2, on the
+same base layers with a change of function in metal (section 8.4), and
+software tells the two revisions apart by ID[7:0]. Section 9 lists what
+stays open for the chip.
 
 Placement on the chip
 =====================
@@ -544,10 +547,49 @@ only, because decap cells placed after routing can break spacing to the
 signal wires. Only static IR drop was analysed (section 2.5); dynamic drop
 was not, and the chip's grid and decap must cover it.
 
+Metal revision 1 (release 1.3)
+------------------------------
+
+Release 1.3 is metal revision 1 of release 1.2, a change of function made
+in metal and vias from the spare cells of release 1.2's base layers. The
+chip sees the same outline, pins, pin order, supply straps and clock trees
+in both revisions, which the release run's frozen check is to confirm. The
+revisions differ in two registers. ID reads 32'h4C46_0100 in revision 0 and
+32'h4C46_0101 in revision 1, and STATUS[2] reads 0 in revision 0 and is the
+idle bit in revision 1.
+
+ID[7:0] is the metal revision, so software reads ID to tell the two apart
+and must not wait for STATUS[2] on revision 0. In revision 1 STATUS[2] is 1
+while no frame is in flight and no DRAM write is outstanding (still to be
+issued or awaiting its B response), and an idle block with the core ready
+and the link up reads STATUS = 32'h7.
+Software changes MEM_BASE only through the procedure below (*Luino-FBA
+ports and registers*, section 6.7).
+
+1. Write CTRL.run = 0 and wait for its write response.
+2. Read STATUS until bit 2 is 1.
+3. Write MEM_BASE.
+4. Write CTRL.run = 1.
+
+After the change the first 170 frames of each channel at M = 240, and the
+first 510 at M = 720, carry undefined delayed data labels, because the
+interleaver's history lies under the old window. Where the two copies on
+the chip share one memory, their MEM_BASE values must stay at least
+256 MiB apart after the change as well (section 2.1).
+
+The change adds timed paths from the busy-flag registers of u_sched
+(core_clk) to the read-data register of u_csr (cfg_clk), of one core period
+(941 ps), so a pin-to-pin skew between core_clk and cfg_clk at the chip
+comes out of their slack as well (section 3.1). The used spares are marked
+in revision 1's spare list. The release run, its commit, the new paths'
+slack and revision 1's hand-off views are to be filled from the release
+run.
+
 Open items
 ==========
 
-Release 1.2 (Full 07) is signed off in both modes. What stays open for the
+Release 1.2 (Full 07) is signed off in both modes. The sign-off of release
+1.3 is to be filled from the release run. What stays open for the
 chip is listed below with Full 07's figures.
 
 =============================  ==================================================

@@ -313,9 +313,11 @@ values are 0 unless the table says otherwise.
 =======  ============  ======  =============================================================
 Offset   Name          Access  Fields
 =======  ============  ======  =============================================================
-0x000    ID            RO      32'h4C46_0100
+0x000    ID            RO      32'h4C46_0101 (metal revision 1) or 32'h4C46_0100
+                               (revision 0), [7:0] metal revision
 0x004    CTRL          RW      [0] run: frames open only while 1
-0x008    STATUS        RO      [0] core ready, [1] noc link up
+0x008    STATUS        RO      [0] core ready, [1] noc link up, [2] idle (revision 1 only,
+                               reads 0 in revision 0)
 0x00C    IRQ_STATUS    W1C     [0] read error, [1] write error, [2] frames lost,
                                [3] codeword TID error
 0x010    IRQ_ENABLE    RW      same bits as IRQ_STATUS
@@ -336,6 +338,19 @@ Offset   Name          Access  Fields
 The five counters count from 0 after a core reset and wrap at 2^32. Their
 values are sampled copies at most two core cycles old. IRQ_STATUS bit i is
 set when the matching counter changes and is cleared by writing 1.
+
+ID[7:0] is the block's metal revision, 0x00 in revision 0 (release 1.2) and
+0x01 in revision 1 (release 1.3). The two revisions have the same base
+layers, ports and registers except ID and STATUS[2], so software reads ID
+to tell them apart. STATUS[2] is 1 while no frame is in flight and no DRAM
+write is outstanding. It is 0 from a frame's open to its last symbol on
+sym\_, and after that for as long as a write of the frame is still to be
+issued or awaits its B response.
+With the core ready and the link up, an idle block therefore reads STATUS =
+32'h7. It does so at the first access after a core reset, with CTRL.run = 0
+once every frame has left and its writes have been answered, and at the end
+of a noc reset that found no frame in flight (32'h5 while its handshake
+runs). The specification (section 10.2) derives the bit from the busy flags.
 
 Mode word
 ---------
@@ -397,9 +412,10 @@ channel                                     returns the word before or after the
 Two SFN ticks in one cycle                  Both are counted, each for its own group
 Tick and a mode write of the same channel   Order free within one cycle of the write's
                                             completion (section 4)
-MEM_BASE written while frames are in        Not supported. MEM_BASE is written only
-flight                                      while no frame is in flight (the window is
-                                            taken at bank allocation)
+MEM_BASE written while a frame is in        Not supported. The read side takes the
+flight or a write awaits its B              window at bank allocation and the write side
+                                            at each write segment. Software follows
+                                            section 6.7
 Codeword beat with a wrong TID              Not accepted, counted once per presentation
 ==========================================  ===============================================
 
@@ -424,6 +440,45 @@ core. CTRL.run = 0 stops further frame opens, and frames already open leave.
 A noc reset alone does not touch the registers. STATUS bit 1 is 0 until the
 reset handshake has completed, and FRAMES_LOST counts the reset if DRAM
 accesses were open.
+
+Changing MEM_BASE
+-----------------
+
+In metal revision 1 software changes MEM_BASE in four steps.
+
+1. Write CTRL.run = 0 and wait for its write response.
+2. Read STATUS until bit 2 is 1.
+3. Write MEM_BASE.
+4. Write CTRL.run = 1.
+
+A STATUS read that is accepted in the cfg cycle of the B response of the
+CTRL.run = 0 write or later, and that returns bit 2 = 1, guarantees that no
+frame opens until CTRL.run is written 1 again. This holds also when a frame
+was about to open as run was cleared. The earliest such read, accepted at
+the cfg edge of the B handshake, takes the busy flags as they stand after
+the fifth core edge from the one at which CTRL.run fell, one core cycle
+after the last frame that run could still start has raised them. The
+specification (section 10.3) gives the cycles.
+
+Revision 0 has no idle bit and its STATUS[2] reads 0, so a driver must read
+ID[7:0] before it waits for the bit. On revision 0 software must wait,
+without a sign from the block, until every frame has left and every write
+has been answered.
+
+The interleaver's history lies under the old window. Frames that open
+under the new window leave with correct framing, headers and TPS, but a
+delayed data label whose stream position was written before the change is
+undefined. This affects the first 170 frames of each channel at M = 240
+and the first 510 at M = 720 (specification, section 10.3). The first DRAM
+access under the new window is the AR of branch 1 of the first frame that
+opens. For channel c and frame number f its address is MEM_BASE plus
+c x 2 MiB plus ((72 x (f mod S_1) - M) mod (72 x S_1)), with bits [3:0]
+cleared, where S_1 is 8 at M = 240 and 16 at M = 720.
+
+A cfg reset returns MEM_BASE to 0 at once, also while frames are in flight,
+and the banks allocated and the write segments started after it use the
+windows from address 0. After a cfg reset in traffic software waits for
+STATUS[2] = 1 before it writes MEM_BASE again.
 
 Interrupt
 =========

@@ -139,6 +139,57 @@ slew at most 74.2 ps. The project's run record of Full 07 gives its
 figures, and commit 25c6ff8 rebuilds it with the project checks as run on
 it.
 
+Release 1.3 (metal revision 1)
+------------------------------
+
+Release 1.3 is metal revision 1 of release 1.2. It keeps the base layers of
+release 1.2 (commit 27ca511, the routed block of Full 07), with every cell
+in its place and with its master, and changes only metal and vias, taking
+its new gates from the spare cells. The change of function adds the idle
+bit STATUS[2] and sets ID[7:0], the metal revision, to 0x01 (section 10).
+The frozen RTL, testbench and model stay as they are, so that release 1.2
+still rebuilds from them. The changes to all three are kept as patches,
+which ``make metal1-sources`` applies to a copy in the build folder. The
+changed block is the flow variant ``metal1``, and its own sign-off
+configuration, ``luino_fba-metal1``, includes the same locked limits.
+
+The targets below are the project's own and hold beside every limit and
+every target of release 1.2. The three broken copies of the new logic are
+the idle bit without frame_busy, the idle bit without memwr_busy, and ID[7:0]
+left at 0x00.
+
+==============================  =========================  ==============================
+Figure                          Release 1.2 (Full 07)      Release 1.3 target
+==============================  =========================  ==============================
+Function                        STATUS[1:0], ID            STATUS[2] idle and ID
+                                32'h4C46_0100              32'h4C46_0101 as section 10
+                                                           specifies, the bench passing
+                                                           with the new tests, the three
+                                                           broken copies caught
+Base layers, ports, pins, pin   release 1.2                unchanged: ``[frozen]``
+order, outline, clock trees                                passes, and the rebuilt base
+                                                           matches Full 07's digest
+Cells added, removed, moved,    none                       0 each (the figures of
+resized                                                    ``frozen``)
+Layers changed                  none                       metal and vias only, with the
+                                                           aim of none above M5
+Netlist against the RTL         proved                     ``equiv`` against the patched
+                                                           RTL synthesised afresh, and
+                                                           ``rtl``, both passing
+Setup and hold WNS, both        no violation, hold at FF   no violation, hold at FF at
+modes, SS, TT, FF               +14.9 ps                   least +10 ps in each mode
+Spares                          1,323 unused               the used ones listed by
+                                                           instance and kind, the rest
+                                                           untouched
+Every other figure of release   Full 07                    the same within the run
+1.2 (clock, power, IR drop,                                record's tolerance
+SLVT, DRC, LVS, scan flush,
+gate simulation)
+==============================  =========================  ==============================
+
+The release run of the changed block, its commit and its figures against
+this table are to be filled from the release run.
+
 Units and pipeline
 ==================
 
@@ -562,8 +613,11 @@ scan_clk    10 ns      tester                           shift mode only
 
 Signals between cfg_clk and core_clk cross without synchronizers. A cfg
 signal is sampled by core_clk on one of two core edges, and a core signal is
-held for two core cycles to be seen by cfg_clk. Every crossing to or from
-noc_clk passes a two-flop synchronizer, as a Gray pointer or a level.
+held for two core cycles to be seen by cfg_clk. The busy flags that metal
+revision 1 reads as STATUS[2] are not held, and csr_rdata takes them as
+they stand after the core edge before its own (section 10.3). Every
+crossing to or from noc_clk passes a two-flop synchronizer, as a Gray
+pointer or a level.
 
 Modes
 -----
@@ -1058,3 +1112,184 @@ same number of levels.
 The trunk runs on M5 and M6 with a non-default rule, and the clock cells are
 SLVT. The cfg_clk tree is balanced to the mean core_clk arrival, because
 paths between the two are timed.
+
+Metal revisions
+===============
+
+Revisions
+---------
+
+Both metal revisions have the base layers of release 1.2. Revision 0 is
+release 1.2 as routed, and revision 1 (release 1.3) adds the idle bit
+STATUS[2] to it in metal. ID[7:0] holds the metal revision, so software
+tells the two apart by reading ID. The registers that differ are listed
+below, and every other register behaves the same in both revisions
+(*Luino-FBA ports and registers*, section 6.2).
+
+======  ======  ============================  ============================
+Offset  Name    Revision 0 (release 1.2)      Revision 1 (release 1.3)
+======  ======  ============================  ============================
+0x000   ID      32'h4C46_0100                 32'h4C46_0101
+0x008   STATUS  [0] core ready, [1] noc link  [0] core ready, [1] noc link
+                up, [2] reads 0               up, [2] idle
+======  ======  ============================  ============================
+
+Idle status
+-----------
+
+STATUS[2] is 1 while no frame is in flight and no DRAM write is
+outstanding, as the scheduler's busy flags in u_sched/u_busy hold them. It
+is the NOR of two flags, which reaches the register read mux as one signal,
+core_idle:
+
+  idle = !(frame_busy | memwr_busy)
+
+The scheduler keeps a count of frames for each stage range, raised by
+open_commit and lowered at the end of the stage, and registers each flag
+from its count's next value. The flags of a frame therefore rise together,
+at the core edge after its open_commit. The two flags of the term cover the
+following.
+
+* frame_busy holds from a frame's open to its last symbol. Its count falls
+  with fr_frame_done, which follows the handshake of the frame's last body
+  symbol on sym\_.
+* memwr_busy holds from a frame's open until its write-transposer bank has
+  been drained (wr_frame_done), and also while writes_outstanding is 1: a
+  write-transposer bank is full, a write segment is being issued, a
+  branch-0 copy waits, or a write awaits its B response. B responses can
+  return after the frame's last symbol, so memwr_busy can outlast
+  frame_busy.
+
+memrd_busy lies inside frame_busy's range in every cycle and adds nothing
+to the term. Its count falls with fr_drain_done, which ends the drain of a
+frame's read-transposer bank into a frequency-interleaver bank and marks
+that bank full. The output sequencer starts a frame only from a full
+frequency-interleaver bank, and frames drain and leave in open order, so
+every frame's fr_drain_done comes before its fr_frame_done, at least a
+header and 3,780 body symbols earlier. The memrd count is therefore never
+above the frame count. Its other term, reads_outstanding, is 1 while a
+read-transposer bank in its fill state counts bursts whose last beat has
+not returned. A bank fills only for a frame whose descriptor the scheduler
+sent after its open_commit, and it becomes full, and can be drained, only
+when that count is 0, so a frame's reads are outstanding only between its
+open and its drain. A tint_flush can only clear these counts, and a core
+reset or core_hold clears the counts, the flags and the read side together.
+ingress_busy ends with ing_done, which comes with the write-transposer bank
+full and so before every later stage, and lies inside frame_busy's range as
+well.
+
+With the core ready and the link up, an idle block reads STATUS =
+32'h7. The values in the main cases are listed below.
+
+============================================  ========  ======================================
+Case                                          STATUS    Why
+============================================  ========  ======================================
+First access after a core reset               32'h7     the reset clears the flags and every
+                                                        mode word, so no frame opens
+CTRL.run = 0, every frame gone and its        32'h7     both counts 0, no write outstanding
+writes answered
+A frame between its open and its last         32'h3     frame_busy
+symbol
+Writes awaiting B after the last symbol of    32'h3     memwr_busy (writes_outstanding)
+the last frame
+Noc reset with no frame in flight, handshake  32'h5     link down, flags untouched
+running
+End of that noc reset                         32'h7     link up again
+============================================  ========  ======================================
+
+A noc reset alone raises tint_flush and not core_hold, so the scheduler
+keeps running and its flags keep their meaning. Frames in flight at a noc
+reset still leave, and bit 2 rises once the last of them has left and its
+writes have been answered. A cfg reset alone leaves the flags alone. Bit 2
+is known after every reset, because the flags are reset with the core and
+the read data register takes a value only for an accepted read.
+
+Changing MEM_BASE
+-----------------
+
+The read side takes a frame's window at bank allocation, and the write side
+at the start of each write segment. MEM_BASE must therefore change only
+while no frame is in flight and no write is outstanding, which STATUS[2] =
+1 shows. Software changes it in four steps.
+
+1. Write CTRL.run = 0 and wait for its write response.
+2. Read STATUS until bit 2 is 1.
+3. Write MEM_BASE.
+4. Write CTRL.run = 1.
+
+A STATUS read that is accepted at or after the cfg edge of the B response
+of the CTRL.run = 0 write, and that returns bit 2 = 1, guarantees that no
+frame opens until CTRL.run is written 1 again. This holds also when a frame
+was about to open as run was cleared. Both crossings involved are ordinary
+timed paths without synchronizers, of one core period (941 ps) each.
+
+* cfg to core: the CTRL.run register feeds the scheduler's run_enable
+  register, which takes the new value at the first core edge after the cfg
+  edge that changed it. An open decision (open_request, in IDLE) needs
+  run_enable = 1.
+* core to cfg: the frame_busy and memwr_busy registers feed csr_rdata
+  through the read mux. A flag launched at the core edge between two cfg
+  edges is captured at the next cfg edge one core period later, so
+  csr_rdata holds the flags as they stand after the core edge before its
+  own.
+
+The edges below are counted in core cycles from the cfg edge at which the
+write takes effect (edge 0).
+
+====  ======================================================================
+Edge  Event
+====  ======================================================================
+0     CTRL.run falls and csr_bvalid rises. run_enable takes 1 a last time.
+1     run_enable falls. The cycle from edge 0 to edge 1 is the last in
+      which open_request can start a frame.
+2     Earliest B handshake, and so the earliest AR acceptance covered.
+4     A frame started in the cycle before edge 1 has passed OPEN_READ,
+      OPEN_LATCH and OPEN_CALC (open_commit in the cycle before edge 4),
+      and frame_busy rises.
+5     The flags as registered at this edge are those that an AR accepted
+      at edge 2 returns.
+6     csr_rdata is loaded for an AR accepted at edge 2 (ar_accepted,
+      ar_held and read_go take two cfg cycles).
+====  ======================================================================
+
+A read covered by the guarantee takes the flags of edge 5 or later, one
+core cycle or more after the last rise of frame_busy that the cleared run
+can still cause. frame_busy then stays 1 until that frame's last symbol,
+and run_enable stays 0 until CTRL.run is written 1, so bit 2 = 1 means that
+every frame started before edge 1 has left, with its writes answered, and
+that no other can start. An AR accepted at edge 0, one cfg cycle before the
+earliest B handshake, takes the flags of edge 3 and can miss that frame, so
+the earliest covered read has a margin of one core cycle. A master that
+raises csr_arvalid only after the B handshake has its AR accepted three cfg
+cycles later (edge 8 at the earliest, data loaded at edge 12).
+
+Frames that open under the new window leave with correct framing, headers
+and TPS, but with some undefined data labels. The interleaver's history lies
+under the old window, and a delayed label whose stream position was written
+before the change is read from bytes of the new window that the block has
+not written since the change. Label i = 52k + b (branch b of 1 to 51) of a
+channel's frame n under the new window, counted from n = 0, is defined only
+once 72n is at least bM - k, and branch b is whole from n = ceil(bM / 72)
+on. The first 170 frames of each channel at M = 240, and the first 510 at
+M = 720, therefore carry undefined data labels, and from then on every
+label is written under the new window. Branch 0 (i = 52k) is not delayed
+and is always defined.
+
+The first DRAM access under the new window is the AR of branch 1 of the
+first frame that opens after CTRL.run is set, because a frame's reads start
+at its bank allocation and its writes only once its codeword beats have
+filled a write-transposer bank. Ring 1 starts at offset 0 of the window, so
+for channel c and frame number f the AR's address is MEM_BASE + c x 2 MiB +
+((72 x (f mod S_1) - M) mod (72 x S_1)) with bits [3:0] cleared, where S_1
+is 8 at M = 240 and 16 at M = 720. At M = 240 and f mod 8 = 0 that is
+MEM_BASE + c x 2 MiB + 0x150.
+
+Revision 0 has no idle bit, and its STATUS[2] reads 0, so a driver must
+read ID[7:0] before it waits for the bit. On revision 0 software clears
+CTRL.run and must wait, without a sign from the block, until every frame
+has left and every write has been answered.
+
+A cfg reset returns MEM_BASE to 0 at once, also while frames are in flight,
+and the banks allocated and the write segments started after it use the
+windows from address 0. After a cfg reset in traffic software waits for
+STATUS[2] = 1 before it writes MEM_BASE again (CTRL.run is already 0).

@@ -2,7 +2,7 @@
 # metal1_paths.tcl : timing of the ECO's paths and of the busy flags
 # ============================================================================
 # Run by mk/metal1.mk once for each mode, on the final database and its
-# extracted parasitics at both corners.
+# extracted parasitics at both corners. Slack is in the SDC's unit, ps.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(PATHS_DB)
@@ -19,19 +19,21 @@ set busy   [get_cells {u_sched/u_busy/frame_busy$_SDFF_PP0_ u_sched/u_busy/memwr
 set eco    [get_nets -quiet eco1_*]
 
 proc worst { args } {
-  set paths [find_timing_paths {*}$args -group_path_count 1]
+  set paths [find_timing_paths {*}$args -group_path_count 1 -sort_by_slack]
   if { [llength $paths] == 0 } {
     return [list "" none]
   }
   set path [lindex $paths 0]
   return [list [get_full_name [get_property $path endpoint]] \
-    [format "%.1f" [expr { [get_property $path slack] * 1e12 }]]]
+    [format "%.1f" [get_property $path slack]]]
 }
 
 # Worst path of each kind, ps
 set gates [get_pins {u_clocks/*_enable$_DFF_P_/D}]
+set rdata [get_pins {u_csr/u_target/csr_rdata[0]$_SDFF_PN0_/D u_csr/u_target/csr_rdata[2]$_SDFF_PN0_/D}]
 set groups [list "busy flags to clock-gate enables" [list -from $busy -to $gates] \
-                 "busy flags, every path" [list -from $busy]]
+                 "busy flags, every path" [list -from $busy] \
+                 "into csr_rdata[0] and [2]" [list -to $rdata]]
 if { [llength $eco] > 0 } {
   lappend groups "busy flags to read data" [list -from $busy -through $eco] \
                  "through the ECO's nets" [list -through $eco]

@@ -2,11 +2,14 @@
 # layout_picture.py : routed block by unit, with macros and gates
 # ============================================================================
 # Spare-cell clusters (spare_c*) are marked apart from the units' cells.
-# Run as: openroad -python -exit layout_picture.py DATABASE.odb SHAPES.txt
+# Given an ECO change file, the spares it takes into use and the routed
+# wires of the nets it names are drawn on top.
+# Run as: openroad -python -exit layout_picture.py DATABASE.odb SHAPES.txt [CHANGES.eco]
 #   then: klayout -zz -r layout_picture.py -rd shapes=SHAPES.txt -rd out=PICTURE.png
 # OpenROAD reads the database and KLayout draws, because only KLayout has
 # scalable fonts here.
 
+import os
 import sys
 
 try:
@@ -61,6 +64,10 @@ def owning_unit(name):
     return next((index for index, (prefix, _, _) in enumerate(UNITS) if name.startswith(prefix)), len(UNITS))
 
 
+def spare_cluster(name):
+    return name.split("_")[1]
+
+
 def check_complete(macros, gates):
     missing = [path for path in MACROS if path not in macros] + [path for path in GATES if path not in gates]
     if missing:
@@ -70,7 +77,101 @@ def check_complete(macros, gates):
 # ----------------------------------------------------------------------------
 # Shapes from the database (OpenROAD)
 # ----------------------------------------------------------------------------
-def extract(database_path, shapes_path):
+# Fields of each change after its keyword
+CHANGES = {"use": ("instance", "master"), "net": ("net",), "disconnect": ("instance", "pin"),
+           "connect": ("instance", "pin", "net")}
+
+
+def wire_shapes(wire):
+    shapes = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            box = shape.shape
+            shapes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return shapes
+
+
+# The database escapes bus brackets in names, and the change file may not.
+def changed_shapes(block, changes_path):
+    def escaped(name):
+        return name.replace("[", "\\[").replace("]", "\\]")
+
+    def find_inst(name):
+        return block.findInst(name) or block.findInst(escaped(name))
+
+    def find_net(name):
+        return block.findNet(name) or block.findNet(escaped(name))
+
+    if not os.path.isfile(changes_path):
+        fail(f"no change file {changes_path}")
+    problems = []
+    used = []
+    nets = {}
+    with open(changes_path) as changes:
+        for number, raw in enumerate(changes, 1):
+            where = f"{changes_path}:{number}"
+            words = raw.split("#", 1)[0].split()
+            if not words:
+                continue
+            if words[0] not in CHANGES or len(words) != len(CHANGES[words[0]]) + 1:
+                problems.append(f"{where}: cannot read '{raw.strip()}'")
+                continue
+            if words[0] == "net":
+                net = find_net(words[1])
+                if net is None:
+                    problems.append(f"{where}: no net {words[1]} in the database")
+                else:
+                    nets.setdefault(net.getName(), (where, net))
+                continue
+
+            inst = find_inst(words[1])
+            if inst is None:
+                problems.append(f"{where}: no instance {words[1]} in the database")
+                continue
+            if words[0] == "use":
+                box = inst.getBBox()
+                master = inst.getMaster().getName()
+                if not words[1].startswith("spare_c"):
+                    problems.append(f"{where}: {words[1]} is not a spare cell")
+                elif any(name == words[1] for name, *_ in used):
+                    problems.append(f"{where}: {words[1]} is taken into use a second time")
+                elif master != words[2]:
+                    problems.append(f"{where}: {words[1]} is a {master}, the file names {words[2]}")
+                elif not inst.isPlaced():
+                    problems.append(f"{where}: {words[1]} is not placed")
+                else:
+                    used.append((words[1], master, box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+                continue
+            if inst.findITerm(words[2]) is None:
+                problems.append(f"{where}: {words[1]} has no pin {words[2]}")
+            if words[0] == "connect":
+                net = find_net(words[3])
+                if net is None:
+                    problems.append(f"{where}: no net {words[3]} in the database")
+                else:
+                    nets.setdefault(net.getName(), (where, net))
+
+    wires = {}
+    for name, (where, net) in nets.items():
+        wire = net.getWire()
+        wires[name] = wire_shapes(wire) if wire is not None else []
+        if not wires[name]:
+            problems.append(f"{where}: net {name} has no routed wire")
+    if not used and not nets and not problems:
+        problems.append(f"{changes_path} holds no spare in use and no net")
+    if problems:
+        for problem in problems:
+            print(f"layout_picture: {problem}", file=sys.stderr)
+        fail(f"{changes_path} does not match the database ({len(problems)} "
+             f"{'problem' if len(problems) == 1 else 'problems'})")
+    return used, wires
+
+
+def extract(database_path, shapes_path, changes_path=None):
     database = odb.dbDatabase.create()
     odb.read_db(database, database_path)
     chip = database.getChip()
@@ -90,7 +191,7 @@ def extract(database_path, shapes_path):
         box = inst.getBBox()
         corners = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
         if name.startswith("spare_c"):
-            cluster = name.split("_")[1]
+            cluster = spare_cluster(name)
             known = spares.get(cluster, corners)
             spares[cluster] = (min(known[0], corners[0]), min(known[1], corners[1]),
                                max(known[2], corners[2]), max(known[3], corners[3]))
@@ -108,6 +209,8 @@ def extract(database_path, shapes_path):
     if empty:
         fail(f"no placed cell in {', '.join(empty)}")
 
+    used, wires = changed_shapes(block, changes_path) if changes_path else ([], {})
+
     die = block.getDieArea()
     with open(shapes_path, "w") as shapes:
         shapes.write(f"dbu {block.getDbUnitsPerMicron()}\n")
@@ -120,8 +223,16 @@ def extract(database_path, shapes_path):
             shapes.write(f"cell {' '.join(map(str, cell))}\n")
         for cluster, corners in sorted(spares.items()):
             shapes.write(f"spare {cluster} {' '.join(map(str, corners))}\n")
+        for name, master, *corners in used:
+            shapes.write(f"used {name} {master} {' '.join(map(str, corners))}\n")
+        for name, boxes in wires.items():
+            for corners in boxes:
+                shapes.write(f"wire {name} {' '.join(map(str, corners))}\n")
     print(f"layout_picture: {len(cells)} cells, {len(macros)} macros, {len(gates)} gates, "
           f"{len(spares)} spare clusters")
+    if changes_path:
+        print(f"layout_picture: {changes_path}: {len(used)} spares in use, {len(wires)} nets, "
+              f"{sum(map(len, wires.values()))} wire shapes")
 
 
 # ----------------------------------------------------------------------------
@@ -133,6 +244,9 @@ MACRO_TEXT = 3.0
 LEGEND_WIDTH = 94
 INSET_ZOOM = 8
 INSET_SIZE = (82, 64)
+ECO_COLOUR = 0xFF00FF
+ECO_TEXT = 2.4
+SPARE_MARK = 1.2
 
 
 def blend(colour, share):
@@ -145,7 +259,9 @@ def read_shapes(shapes_path):
     macros = {}
     gates = {}
     cells = []
-    spares = []
+    spares = {}
+    used = []
+    wires = {}
     die = None
     units_per_micron = None
     with open(shapes_path) as shapes:
@@ -162,27 +278,37 @@ def read_shapes(shapes_path):
             elif fields[0] == "cell":
                 cells.append([int(value) for value in fields[1:]])
             elif fields[0] == "spare":
-                spares.append([int(value) for value in fields[2:]])
+                spares[fields[1]] = [int(value) for value in fields[2:]]
+            elif fields[0] == "used":
+                used.append((fields[1], fields[2], *[int(value) for value in fields[3:]]))
+            elif fields[0] == "wire":
+                wires.setdefault(fields[1], []).append([int(value) for value in fields[2:]])
             else:
                 fail(f"unknown line in {shapes_path}: {line.strip()}")
     if die is None or units_per_micron is None:
         fail(f"{shapes_path} has no die area")
     check_complete(macros, gates)
-    return units_per_micron, die, macros, gates, cells, spares
+    missing = [name for name, *_ in used if spare_cluster(name) not in spares]
+    if missing:
+        fail(f"spares in use outside every cluster: {', '.join(missing)}")
+    return units_per_micron, die, macros, gates, cells, spares, used, wires
 
 
 def draw(shapes_path, picture_path):
-    um, die, macros, gates, cells, spares = read_shapes(shapes_path)
+    um, die, macros, gates, cells, spares, used, wires = read_shapes(shapes_path)
 
     layout = pya.Layout()
     layout.dbu = 1.0 / um
     top = layout.create_cell("picture")
     styles = []
+    overlays = []
 
-    # The view draws layers in the order they are made, the last on top.
-    def layer(fill, frame, width=1, filled=True):
-        styles.append((len(styles) + 1, fill, frame, width, filled))
-        return top.shapes(layout.layer(len(styles), 0))
+    # The view draws layers in the order they are made, the last on top, and
+    # the overlay layers after all others.
+    def layer(fill, frame, width=1, filled=True, overlay=False):
+        number = len(styles) + len(overlays) + 1
+        (overlays if overlay else styles).append((number, fill, frame, width, filled))
+        return top.shapes(layout.layer(number, 0))
 
     unit_colours = [colour for _, _, colour in UNITS] + [OTHER[1]]
     unit_shapes = [layer(colour, colour) for colour in unit_colours]
@@ -196,6 +322,13 @@ def draw(shapes_path, picture_path):
     marks = layer(0x000000, 0x000000)
     labels = layer(0, 0x000000, filled=False)
     covers = {}
+    if used or wires:
+        eco_marks = layer(0x000000, 0x000000, overlay=True)
+        eco_wires = layer(ECO_COLOUR, ECO_COLOUR, width=2, overlay=True)
+        eco_spares = layer(ECO_COLOUR, 0x000000, overlay=True)
+        eco_backgrounds = layer(0xFFFFFF, 0xFFFFFF, overlay=True)
+        eco_labels = layer(0, 0x000000, filled=False, overlay=True)
+        eco_covers = layer(0xFFFFFF, 0xFFFFFF, overlay=True)
 
     # Advance widths of KLayout's sans stick font, in text heights
     def text_length(string, size):
@@ -205,17 +338,21 @@ def draw(shapes_path, picture_path):
 
     # KLayout marks every text origin with a dot, so each text starts one
     # space after its origin and the dot is covered in the colour beneath.
-    def text(string, x, y, size=TEXT, centred=False, vertical=False, under=0xFFFFFF):
+    def text(string, x, y, size=TEXT, centred=False, vertical=False, under=0xFFFFFF, overlay=False):
         offset = text_length(string, size) / 2 if centred else 0
         origin_x, origin_y = (x, y - offset) if vertical else (x - offset, y)
         rotation = pya.Trans.R90 if vertical else pya.Trans.R0
         label = pya.Text(" " + string, pya.Trans(rotation, int(origin_x), int(origin_y)), int(size * um), 2)
         label.valign = pya.VAlign.VAlignCenter
-        labels.insert(label)
-        if under not in covers:
-            covers[under] = layer(under, under)
-        covers[under].insert(pya.Box(int(origin_x - um / 3), int(origin_y - um / 3), int(origin_x + um / 3),
-                                     int(origin_y + um / 3)))
+        (eco_labels if overlay else labels).insert(label)
+        if overlay:
+            cover = eco_covers
+        else:
+            if under not in covers:
+                covers[under] = layer(under, under)
+            cover = covers[under]
+        cover.insert(pya.Box(int(origin_x - um / 3), int(origin_y - um / 3), int(origin_x + um / 3),
+                             int(origin_y + um / 3)))
 
     def backed_text(string, x, y, size=TEXT, centred=False):
         length = text_length(string, size)
@@ -246,8 +383,59 @@ def draw(shapes_path, picture_path):
             backed_text(name, centre_x, y0 - 3 * um, MACRO_TEXT, centred=True)
 
     # Spare clusters, each a white box with a black frame around its cells
-    for x0, y0, x1, y1 in spares:
+    for x0, y0, x1, y1 in spares.values():
         spare_shapes.insert(pya.Box(int(x0 - um), int(y0 - um), int(x1 + um), int(y1 + um)))
+
+    # ECO nets, and the spares in use grown to be seen
+    wire_region = pya.Region()
+    for boxes in wires.values():
+        for corners in boxes:
+            wire_region.insert(pya.Box(*corners))
+    if wires:
+        eco_wires.insert(wire_region.merged())
+    for name, master, *corners in used:
+        box = pya.Box(*corners)
+        eco_spares.insert(box.enlarged(max(0, (SPARE_MARK * um - box.width()) // 2),
+                                       max(0, (SPARE_MARK * um - box.height()) // 2)))
+
+    # Names of the spares in use, in a column beside their cluster and led to
+    # each cell. Each column takes the side and height that cover the least
+    # of the wires, clusters, macros and earlier columns, kept near the cluster.
+    obstacles = wire_region.sized(um)
+    for corners in list(spares.values()) + list(macros.values()):
+        obstacles.insert(pya.Box(*corners).enlarged(um, um))
+    inside = pya.Box(die[0] + um, die[1] + um, die[2] - um, die[3] - um)
+    pitch = 1.15 * ECO_TEXT * um
+    by_cluster = {}
+    for name, master, *corners in used:
+        by_cluster.setdefault(spare_cluster(name), []).append((name, pya.Box(*corners).center()))
+    for cluster, members in by_cluster.items():
+        members.sort(key=lambda member: -member[1].y)
+        x0, y0, x1, y1 = spares[cluster]
+        visible = [text_length(name, ECO_TEXT) - ECO_TEXT * um + 3 * um for name, _ in members]
+        height = len(members) * pitch
+        choices = []
+        for shift in range(-12, 13):
+            middle = (y0 + y1) / 2 + shift * pitch
+            for side, near_x in ((-1, x0 - 4 * um), (1, x1 + 4 * um)):
+                far_x = near_x + side * max(visible)
+                column = pya.Box(int(min(near_x, far_x)), int(middle - height / 2), int(max(near_x, far_x)),
+                                 int(middle + height / 2))
+                if inside.contains(column.p1) and inside.contains(column.p2):
+                    cover = (pya.Region(column) & obstacles).area() / um ** 2
+                    choices.append((cover + 10 * abs(shift), abs(shift), side, near_x, middle, column))
+        if not choices:
+            fail(f"no room inside the die to name the spares of {cluster}")
+        _, _, side, near_x, middle, column = min(choices, key=lambda choice: choice[:3])
+        obstacles.insert(column)
+
+        for index, ((name, cell), width) in enumerate(zip(members, visible)):
+            label_y = middle + height / 2 - (index + 0.5) * pitch
+            far_x = near_x + side * width
+            eco_backgrounds.insert(pya.Box(int(min(near_x, far_x)), int(label_y - 0.6 * ECO_TEXT * um),
+                                           int(max(near_x, far_x)), int(label_y + 0.6 * ECO_TEXT * um)))
+            text(name, min(near_x, far_x) + um / 2 - ECO_TEXT * um, label_y, ECO_TEXT, overlay=True)
+            eco_marks.insert(pya.Path([pya.Point(int(near_x), int(label_y)), cell], int(um / 5)))
 
     # Regional gates, ringed
     cluster = pya.Box()
@@ -281,6 +469,14 @@ def draw(shapes_path, picture_path):
     if spares:
         spare_shapes.insert(pya.Box(legend_x, int(y - 1.5 * um), legend_x + 4 * um, int(y + 1.5 * um)))
         text(f"spare cluster ({len(spares)})", legend_x + 3 * um, y, under=0xFFFFFF)
+        y -= 6 * um
+    if used:
+        eco_spares.insert(pya.Box(legend_x, int(y - 1.5 * um), legend_x + 4 * um, int(y + 1.5 * um)))
+        text(f"used spare ({len(used)})", legend_x + 3 * um, y, under=ECO_COLOUR)
+        y -= 6 * um
+    if wires:
+        eco_wires.insert(pya.Box(legend_x, int(y - um / 4), legend_x + 4 * um, int(y + um / 4)))
+        text(f"ECO net ({len(wires)})", legend_x + 3 * um, y, under=ECO_COLOUR)
         y -= 6 * um
     y -= 4 * um
 
@@ -329,7 +525,7 @@ def draw(shapes_path, picture_path):
     view.show_layout(layout, False)
     view.max_hier()
     view.clear_layers()
-    for number, fill, frame, width, filled in styles:
+    for number, fill, frame, width, filled in styles + overlays:
         properties = pya.LayerPropertiesNode()
         properties.source = f"{number}/0@1"
         properties.fill_color = fill
@@ -346,9 +542,9 @@ def draw(shapes_path, picture_path):
 
 
 if odb is not None:
-    if len(sys.argv) != 3:
-        fail("usage: openroad -python -exit layout_picture.py DATABASE.odb SHAPES.txt")
-    extract(sys.argv[1], sys.argv[2])
+    if len(sys.argv) not in (3, 4):
+        fail("usage: openroad -python -exit layout_picture.py DATABASE.odb SHAPES.txt [CHANGES.eco]")
+    extract(*sys.argv[1:])
 else:
     import pya
 

@@ -2,7 +2,7 @@
 # backend.mk : global route, hand-off views, layout picture
 # ============================================================================
 
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= build/handoff$(if $(filter-out base,$(FLOW_VARIANT)),/$(FLOW_VARIANT))
 DESIGN      := luino_fba
 
 VIEW_RUN = $(ORFS) run RUN_SCRIPT=flow/views.tcl HANDOFF_DIR=$(abspath $(HANDOFF_DIR))

@@ -5,12 +5,13 @@
 .PHONY: hold-census
 
 # The final database against the tree before repair; CENSUS_BEFORE names an
-# earlier stage to count only the buffers added since.
+# earlier stage to count only the buffers added since. A metal-only change
+# keeps the clock tree of the variant it changes.
 CENSUS_DB      ?= $(FLOW_RESULTS)/6_final.odb
-CENSUS_TREE_DB ?= $(FLOW_RESULTS)/4_1_tree.odb
+CENSUS_TREE_DB ?= $(START_RESULTS)/4_1_tree.odb
 CENSUS_BEFORE  ?=
 CENSUS_EDIT    ?=
-CENSUS_OUT     ?= $(CHECKS_DIR)/hold_census.txt
+CENSUS_OUT     ?= $(CHECKS_OUT)/hold_census.txt
 
 hold-census:
 	@slow=$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p'); \

@@ -10,28 +10,56 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 .PHONY: check-reset-sim check-scan check-clocks check-power check-slvt check-util check-spares checks-selftest
 
 # ----------------------------------------------------------------------------
+# Flow variants
+# ----------------------------------------------------------------------------
+# A metal-only change has a final database but no stages of its own: its
+# floorplan, placement, clock tree and scan report are those of the variant
+# it changes. Its RTL and bench are the patched copies.
+CHANGED_FROM_metal1 = base
+SOURCES_metal1      = $(METAL1_SRC)
+CHANGES_metal1      = eco/metal1.eco
+
+CHANGED_FROM  = $(CHANGED_FROM_$(FLOW_VARIANT))
+START_RESULTS = $(FLOW_WORK)/results/asap7/luino_fba/$(or $(CHANGED_FROM),$(FLOW_VARIANT))
+START_REPORTS = $(FLOW_WORK)/reports/asap7/luino_fba/$(or $(CHANGED_FROM),$(FLOW_VARIANT))
+SOURCE_DIR    = $(or $(SOURCES_$(FLOW_VARIANT)),.)
+
+# The base's results stay where release 1.2 put them
+CHECKS_OUT = $(CHECKS_DIR)$(if $(filter-out base,$(FLOW_VARIANT)),/$(FLOW_VARIANT))
+
+# ----------------------------------------------------------------------------
 # Reset, scan, SLVT share and utilization
 # ----------------------------------------------------------------------------
+# The synthesised netlist of a metal-only change is never placed, so its
+# final netlist is simulated.
+RESET_NETLIST ?= $(FLOW_RESULTS)/$(if $(CHANGED_FROM),6_final.v,1_2_yosys.v)
+
 check-reset-sim:
-	$(PYTHON) scripts/reset_sim --netlist $(FLOW_RESULTS)/1_2_yosys.v --out $(CHECKS_DIR)/reset_sim
+	$(PYTHON) scripts/reset_sim --netlist $(RESET_NETLIST) --rtl-dir $(SOURCE_DIR)/rtl --tb-dir $(SOURCE_DIR)/tb \
+	  --out $(CHECKS_OUT)/reset_sim
+
+SCAN_SOURCE ?= $(if $(CHANGED_FROM),--odb $(FLOW_RESULTS)/6_final.odb --report $(START_REPORTS)/scan_chains.txt)
 
 check-scan:
-	$(PYTHON) scripts/scan_flush --results $(FLOW_RESULTS) --out $(CHECKS_DIR)/scan
+	$(PYTHON) scripts/scan_flush --results $(FLOW_RESULTS) $(SCAN_SOURCE) --out $(CHECKS_OUT)/scan
 
 # The newest database or netlist is judged, so that a stage left from an
 # earlier run is not taken for the current one.
 stages = $(wildcard $(addprefix $(FLOW_RESULTS)/,$(1)))
 newest = $(if $(call stages,$(1)),$(shell ls -t $(call stages,$(1)) | head -n 1))
 
-SLVT_SOURCE ?= $(call newest,6_final.odb 5_route.odb 4_cts.odb 3_place.odb 2_floorplan.odb 1_2_yosys.v)
+# A metal-only change also holds the patched RTL synthesised afresh, which
+# is never placed, so its final database is judged.
+SLVT_SOURCE ?= $(if $(CHANGED_FROM),$(FLOW_RESULTS)/6_final.odb,$(call newest,6_final.odb 5_route.odb 4_cts.odb 3_place.odb 2_floorplan.odb 1_2_yosys.v))
 
 check-slvt:
 	$(PYTHON) scripts/slvt_share.py $(if $(filter %.odb,$(SLVT_SOURCE)),--odb,--netlist) $(SLVT_SOURCE)
 
 # The target is the starting utilization, so the floorplan is judged; a
-# later stage's database given as UTIL_DB is reported beside it.
-UTIL_START ?= $(FLOW_RESULTS)/2_floorplan.odb
-UTIL_DB    ?=
+# later stage's database given as UTIL_DB is reported beside it, by default
+# the final one of a metal-only change.
+UTIL_START ?= $(START_RESULTS)/2_floorplan.odb
+UTIL_DB    ?= $(if $(CHANGED_FROM),$(FLOW_RESULTS)/6_final.odb)
 
 check-util:
 	$(PYTHON) scripts/utilization --odb $(UTIL_START)
@@ -41,13 +69,16 @@ check-util:
 # Spare cells
 # ----------------------------------------------------------------------------
 # The final database, against the legalized placement: every spare present,
-# tied, unresized, unmoved, and every flop within 25 um of each kind.
+# tied, unresized, unmoved, and every flop within 25 um of each kind. After
+# a metal-only change, the spares that its change file takes into use are
+# judged by that file instead of their ties.
 SPARE_DB        ?= $(FLOW_RESULTS)/6_final.odb
-SPARE_REFERENCE ?= $(FLOW_RESULTS)/3_place.odb
+SPARE_REFERENCE ?= $(START_RESULTS)/3_place.odb
+SPARE_CHANGES   ?= $(CHANGES_$(FLOW_VARIANT))
 
 check-spares:
 	@if [ ! -f "$(SPARE_REFERENCE)" ]; then echo "FAIL no legalized placement $(SPARE_REFERENCE) to compare the spares with"; exit 1; fi
-	$(PYTHON) scripts/spare_check --odb $(SPARE_DB) --reference $(SPARE_REFERENCE)
+	$(PYTHON) scripts/spare_check --odb $(SPARE_DB) --reference $(SPARE_REFERENCE) $(if $(SPARE_CHANGES),--eco $(SPARE_CHANGES))
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -55,9 +86,9 @@ check-spares:
 # One openroad session for each mode and corner, all four at once. Unrouted
 # clock wires are estimated on M5, where the trunk and the upper tree are
 # routed; a routed database is extracted instead.
-CLOCK_DB         ?= $(call newest,6_final.odb 5_route.odb 4_cts.odb)
+CLOCK_DB         ?= $(if $(CHANGED_FROM),$(FLOW_RESULTS)/6_final.odb,$(call newest,6_final.odb 5_route.odb 4_cts.odb))
 CLOCK_SPEF       ?= $(if $(filter %6_final.odb,$(CLOCK_DB)),$(wildcard $(FLOW_RESULTS)/6_final.spef))
-CLOCK_OUT        ?= $(CHECKS_DIR)/clocks
+CLOCK_OUT        ?= $(CHECKS_OUT)/clocks
 CLOCK_WIRE_LAYER ?= M5
 CLOCK_SDC_func    = flow/constraints/luino_fba_func.sdc
 CLOCK_SDC_shift   = flow/constraints/luino_fba_shift.sdc
@@ -108,10 +139,10 @@ check-clocks:
 # ----------------------------------------------------------------------------
 # The SRAM allowance of the limits file is added as sign-off adds it, so the
 # total is compared with the sign-off report beside the power folder.
-POWER_DIR    ?= build/signoff/base/power
+POWER_DIR    ?= build/signoff/$(FLOW_VARIANT)/power
 POWER_LIMITS ?= signoff/luino_fba.limits.toml
 POWER_REPORT ?= $(dir $(patsubst %/,%,$(POWER_DIR)))report.json
-POWER_OUT    ?= $(CHECKS_DIR)/power.txt
+POWER_OUT    ?= $(CHECKS_OUT)/power.txt
 
 check-power:
 	@mkdir -p $(dir $(POWER_OUT))
@@ -125,7 +156,8 @@ check-power:
 # given text in its output.
 SELFTESTS = reset-no-reset reset-stuck-sync scan-broken scan-short \
             clocks-slow-gate clocks-slew clocks-tree-slew power-damaged \
-            census-unclassed slvt-heavy util-small spares-removed spares-wired spares-moved
+            census-unclassed slvt-heavy util-small spares-removed spares-wired spares-moved \
+            spares-eco-unnamed spares-eco-moved spares-eco-unparsed
 
 SELFTEST_RUN_reset-no-reset   = $(PYTHON) scripts/reset_sim --out $(SELFTEST_DIR)/reset-no-reset \
                                   --netlist $(FLOW_RESULTS)/1_2_yosys.v \
@@ -193,6 +225,23 @@ SELFTEST_EXPECT_spares-wired = FAIL spare_c10_nand2_0/A is on .*, not on its clu
 SELFTEST_RUN_spares-moved   = $(PYTHON) scripts/spare_check --odb $(SELFTEST_SPARE_DB) \
                                 --edit $(SELFTEST_IN)/spares/move_cluster.py
 SELFTEST_EXPECT_spares-moved = FAIL .* um from the nearest [a-z0-9]+ spare, over 25 um
+
+# A change file takes two spares into use, and the edit makes its changes.
+# Each case then holds exactly one fault, so that the spares in use are
+# seen accepted as well.
+SPARE_USE = --eco $(SELFTEST_IN)/spares/use_spare.eco
+
+SELFTEST_RUN_spares-eco-unnamed   = $(PYTHON) scripts/spare_check --odb $(SELFTEST_SPARE_DB) $(SPARE_USE) \
+                                      --edit $(SELFTEST_IN)/spares/use_unnamed_spare.py
+SELFTEST_EXPECT_spares-eco-unnamed = SPARE_CHECK FAIL 1 findings, first: spare_c11_nand2_0/A is on scan_mode, not on its cluster.s tie zero net; .*use_spare.eco does not take spare_c11_nand2_0 into use
+
+SELFTEST_RUN_spares-eco-moved   = $(PYTHON) scripts/spare_check --odb $(SELFTEST_SPARE_DB) $(SPARE_USE) \
+                                    --reference $(SELFTEST_SPARE_DB) --edit $(SELFTEST_IN)/spares/use_moved_spare.py
+SELFTEST_EXPECT_spares-eco-moved = SPARE_CHECK FAIL 1 findings, first: spare_c10_nand2_0 moved from
+
+SELFTEST_RUN_spares-eco-unparsed   = $(PYTHON) scripts/spare_check --odb $(SELFTEST_SPARE_DB) \
+                                       --eco $(SELFTEST_IN)/spares/bad_line.eco --edit $(SELFTEST_IN)/spares/apply_use_spare.py
+SELFTEST_EXPECT_spares-eco-unparsed = SPARE_CHECK FAIL 1 findings, first: .*bad_line.eco:[0-9]+: cannot read .swap
 
 .PHONY: $(addprefix selftest-,$(SELFTESTS))
 

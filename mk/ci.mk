@@ -6,22 +6,25 @@ CI_OUT      = build/signoff/ci
 CI_LOGS     = build/ci
 CI_PLACED   = $(FLOW_RESULTS)/3_3_place_gp.odb
 CI_FUNCTION = lock,design,bench,mutants,coverage
-CI_STEPS    = ci-lock ci-model ci-tests ci-function ci-flow ci-early ci-selftest
+CI_METAL1   = lock,design,bench,faults
+CI_STEPS    = ci-lock ci-model ci-tests ci-function ci-metal1 ci-flow ci-early ci-selftest
 
 # ----------------------------------------------------------------------------
 # Cores
 # ----------------------------------------------------------------------------
 # Sized for the 15-core CI machine. The function checks run beside the flow,
 # and the lock, model and RTL-only checks take what is left, one core over
-# while their simulations build. Once the flow has placed, the early run and
-# the self-tests share the flow's eight cores and the spare one.
+# while their simulations build. The changed block's bench follows the
+# function checks on their cores. Once the flow has placed, the early run
+# and the self-tests share the flow's eight cores and the spare one.
 CI_FUNCTION_CORES = 6
+CI_METAL1_CORES   = $(CI_FUNCTION_CORES)
 CI_FLOW_CORES     = 8
 CI_EARLY_CORES    = 4
 CI_SELFTEST_JOBS  = 5
 CI_TESTS_JOBS     = 2
 
-.PHONY: ci ci-lock ci-model ci-tests ci-function ci-early ci-selftest
+.PHONY: ci ci-lock ci-model ci-tests ci-function ci-metal1 ci-early ci-selftest
 
 # ----------------------------------------------------------------------------
 # Landing run
@@ -40,7 +43,7 @@ ci:
 	  echo "ended $$1 after $$(( $$(date +%s) - start )) s"; \
 	}; \
 	{ step ci-lock; step ci-model; step ci-tests; } & \
-	step ci-function & \
+	{ step ci-function; step ci-metal1; } & \
 	{ step ci-flow NUM_CORES=$(CI_FLOW_CORES); step ci-early & step ci-selftest & wait; } & \
 	wait; \
 	passed=0; failed=0; \
@@ -74,6 +77,12 @@ ci-tests:
 
 ci-function:
 	signoff run signoff/luino_fba.toml -D variant=$(FLOW_VARIANT) --only $(CI_FUNCTION) -j $(CI_FUNCTION_CORES) --out $(CI_OUT)/function
+
+# Metal revision 1: the patched sources, and the bench on them and on each
+# broken copy that the configuration plants
+ci-metal1:
+	$(MAKE) --no-print-directory metal1-sources
+	signoff run signoff/luino_fba_metal1.toml --only $(CI_METAL1) -j $(CI_METAL1_CORES) --out $(CI_OUT)/metal1
 
 ci-early:
 	signoff run signoff/luino_fba.toml -D variant=$(FLOW_VARIANT) --early $(CI_PLACED) -j $(CI_EARLY_CORES) --out $(CI_OUT)/early

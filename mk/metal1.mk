@@ -13,14 +13,17 @@ METAL1_INPUTS  = eco/metal1.eco eco/metal1_apply.py eco/metal1_route.py eco/meta
 # LEFs in the platform's order, for the scratch sessions that read a DEF
 METAL1_LEFS = $(shell $(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')
 
-.PHONY: metal1 metal1-layout metal1-synth metal1-paths base-digest
+.PHONY: metal1 metal1-build metal1-layout metal1-synth metal1-paths base-digest
 
 # Release 1.2's database, then the ECO on it
 metal1:
 	@$(MAKE) --no-print-directory eco FLOW_VARIANT=base
+	@$(MAKE) --no-print-directory metal1-build
+
+metal1-build:
 	@$(MAKE) --no-print-directory base-digest
 	@$(MAKE) --no-print-directory metal1-sources
-	@$(MAKE) --no-print-directory metal1-layout metal1-synth FLOW_VARIANT=metal1
+	@$(MAKE) --no-print-directory metal1-layout metal1-synth metal1-paths FLOW_VARIANT=metal1
 
 # The ECO is applied only to release 1.2's layers: the base's final DEF must
 # be Full 07's, which it is only when built at BASE_THREADS.

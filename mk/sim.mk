@@ -3,18 +3,22 @@
 # ============================================================================
 
 VERILATOR      ?= verilator
-SIM_DIR        ?= build/bench
+SIM_DIR        ?= build/bench$(if $(filter-out base,$(FLOW_VARIANT)),/$(FLOW_VARIANT))
 SIM_TOP        := luino_fba_tb
 SIM_BINARY     := $(SIM_DIR)/obj/V$(SIM_TOP)
 SIM_JOBS       ?= 8
 SIM_PERIOD_NS  ?= 0.941
 
-SIM_TB_FILES   := tb/tb_pkg.sv \
+# A variant with patched sources (metal1) runs the bench on the patched
+# copies of the same files, which make metal1-sources writes.
+SIM_SOURCES    := $(if $(SOURCES_$(FLOW_VARIANT)),$(SOURCES_$(FLOW_VARIANT))/)
+SIM_TB_FILES   := $(addprefix $(SIM_SOURCES),tb/tb_pkg.sv \
                   $(filter-out tb/tb_pkg.sv,$(sort $(wildcard tb/tb_*.sv))) \
-                  tb/luino_fba_tb.sv
-SIM_MODELS     ?= $(sort $(wildcard tb/models/*.v tb/models/*.sv))
-SIM_RTL_FILES  ?= rtl/luino_pkg.sv $(filter-out rtl/luino_pkg.sv,$(filter %_pkg.sv,$(RTL_FILES))) \
-                  $(filter-out %_pkg.sv,$(RTL_FILES))
+                  tb/luino_fba_tb.sv)
+SIM_MODELS     ?= $(addprefix $(SIM_SOURCES),$(sort $(wildcard tb/models/*.v tb/models/*.sv)))
+SIM_RTL_FILES  ?= $(addprefix $(SIM_SOURCES),rtl/luino_pkg.sv \
+                  $(filter-out rtl/luino_pkg.sv,$(filter %_pkg.sv,$(RTL_FILES))) \
+                  $(filter-out %_pkg.sv,$(RTL_FILES)))
 SIM_FLAGS      ?= -O3 --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
                   -Wno-TIMESCALEMOD -Wno-ZERODLY
 
@@ -40,6 +44,10 @@ SIM_ARGS_reset_min  := +test=reset_min +case=reset +seed=3 +verilator+rand+reset
 .PHONY: sim sim-build $(addprefix sim-,$(SIM_RUNS))
 
 sim-build: $(SIM_BINARY)
+
+ifneq ($(SIM_SOURCES),)
+$(SIM_TB_FILES) $(SIM_RTL_FILES) $(SIM_MODELS): $(METAL1_DESIGN) ;
+endif
 
 $(SIM_BINARY): $(SIM_TB_FILES) $(SIM_RTL_FILES) $(SIM_MODELS)
 	mkdir -p $(SIM_DIR)

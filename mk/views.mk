@@ -2,7 +2,7 @@
 # views.mk : read-back of the hand-off views, and its self-test
 # ============================================================================
 
-VIEWS_OUT       ?= build/checks/views
+VIEWS_OUT       ?= $(CHECKS_OUT)/views
 VIEWS_ROUTED_DB ?= $(FINAL_DB)
 VIEWS_ONLY      ?= gds,lef,liberty,sdc,spef,spares
 VIEWS_ROUTED_DEF ?= $(FLOW_RESULTS)/6_final.def
@@ -23,8 +23,12 @@ endef
 
 .PHONY: check-views views-selftest
 
-# The views are not rebuilt here: a missing view fails the check.
+# The views are not rebuilt here: a missing view fails the check. Another
+# variant's views must not be read back against the base's folder.
 check-views:
+	@if [ "$(FLOW_VARIANT)" != base ] && [ "$(abspath $(HANDOFF_DIR))" = "$(abspath build/handoff)" ]; then \
+	  echo "FAIL check-views: FLOW_VARIANT=$(FLOW_VARIANT) reads the base's hand-off folder $(HANDOFF_DIR)"; exit 1; \
+	fi
 	@$(call views_check,$(HANDOFF_DIR),$(VIEWS_OUT),$(VIEWS_ONLY),$(VIEWS_TIMEOUT))
 
 # ----------------------------------------------------------------------------

@@ -325,7 +325,11 @@ def compare_parasitics(handoff):
 
 
 def read_spare_list(path):
-    """Spares of the hand-off list: name -> (master, x, y, orientation, {pin: level})."""
+    """Spares of the hand-off list: name -> (master, x, y, orientation, {pin: level}, {pin: net}).
+
+    An unused spare gives the level that holds each input; one marked 'used'
+    gives the net on each pin instead, '-' for none.
+    """
     spares = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -336,15 +340,28 @@ def read_spare_list(path):
                 raise ValueError(f"{path}:{number}: fewer than five fields")
             name, master, x, y, orient = words[:5]
             levels = {}
-            for held in words[5:]:
-                pin, _, level = held.partition("=")
-                if level not in ("0", "1"):
-                    raise ValueError(f"{path}:{number}: '{held}' is not PIN=0 or PIN=1")
-                levels[pin] = level
-            spares[name] = (master, float(x), float(y), orient, levels)
+            nets = {}
+            used = words[5:6] == ["used"]
+            for held in words[6:] if used else words[5:]:
+                pin, _, value = held.partition("=")
+                if used and pin and value:
+                    nets[pin] = None if value == "-" else value
+                elif not used and value in ("0", "1"):
+                    levels[pin] = value
+                else:
+                    raise ValueError(f"{path}:{number}: '{held}' is not "
+                                     f"{'PIN=NET' if used else 'PIN=0 or PIN=1'}")
+            if used and not nets:
+                raise ValueError(f"{path}:{number}: a used spare without its pins' nets")
+            spares[name] = (master, float(x), float(y), orient, levels, nets)
     if not spares:
         raise ValueError(f"{path} lists no spare")
     return spares
+
+
+def plain_name(name):
+    """A net name without the escapes that DEF and the database put before brackets."""
+    return name.replace("\\", "")
 
 
 def read_def_spares(path):
@@ -408,7 +425,7 @@ def check_spares(handoff, routed_def):
     problems = []
     for name in sorted(set(components) - set(listed)):
         problems.append(f"{name} is a spare in the routed DEF but not in the list")
-    for name, (master, x, y, orient, levels) in sorted(listed.items()):
+    for name, (master, x, y, orient, levels, nets_used) in sorted(listed.items()):
         if name not in components:
             problems.append(f"{name} of the list is not in the routed DEF")
             continue
@@ -431,8 +448,13 @@ def check_spares(handoff, routed_def):
             if nets != [want]:
                 problems.append(f"{name}/{pin} is on {', '.join(nets) or 'no net'} in the routed DEF, "
                                 f"the list ties it to {level} ({want})")
-    # No pin of a spare but its listed inputs and its own tie's output is on a net
-    listed_pins = {(name, pin) for name, entry in listed.items() for pin in entry[4]}
+        for pin, net in nets_used.items():
+            nets = [plain_name(other) for other in connections.get((name, pin), [])]
+            if nets != ([plain_name(net)] if net else []):
+                problems.append(f"{name}/{pin} is on {', '.join(nets) or 'no net'} in the routed DEF, "
+                                f"the list gives {net or 'none'}")
+    # No pin of a spare but its listed pins and its own tie's output is on a net
+    listed_pins = {(name, pin) for name, entry in listed.items() for pin in list(entry[4]) + list(entry[5])}
     for (inst, pin), nets in sorted(connections.items()):
         if (inst, pin) in listed_pins:
             continue
@@ -447,8 +469,9 @@ def check_spares(handoff, routed_def):
     if len(problems) > 20:
         results.append(("FAIL", f"{len(problems) - 20} more differences"))
     if not problems:
+        in_use = sum(1 for entry in listed.values() if entry[5])
         results.append(("PASS", f"{len(listed)} spares of the list stand in the routed DEF with their "
-                                f"master, place and ties"))
+                                f"master, place and ties" + (f", {in_use} in use on the listed nets" if in_use else "")))
     return results
 
 
