@@ -527,10 +527,15 @@ routed database and its spare list:
    loads, and destroy the wires of every net whose pins changed. A spare
    flop's clock pin goes onto the nearest leaf net of its clock, and its SI
    and SE onto a scan chain where the new bit is to be tested.
-4. Route the changed nets incrementally (global route with
-   -start_incremental and -end_incremental, then detailed route), as the
-   block's own ECO stage (``flow/eco.tcl``) does for its repairs, and write
-   the database, GDS and views again.
+4. Route only the changed nets. The incremental router on a routed
+   database also redraws neighbouring nets and the clock trunks, so metal
+   revision 1 reads the patched design from its DEF in a scratch session,
+   makes every other net a special net whose wires are fixed shapes, routes
+   the changed nets on M2 to M5 and copies their wires into the patched
+   database (``eco/metal1_route.py``, ``eco/metal1_final.py``). The router
+   does not judge the convex-corner rule against fixed shapes, so each
+   routing round measures the new wires' corners and routes again around
+   any miss. Then write the final report, GDS and views again.
 5. Check that no cell moved or changed master (the spare check's
    ``--reference`` compares the spares with the legalized placement), then
    time both modes with extracted parasitics, rerun the clock report where

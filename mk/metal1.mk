@@ -10,6 +10,10 @@ METAL1_RTL     = $(addprefix $(METAL1_SRC)/,$(RTL_FILES))
 METAL1_INPUTS  = eco/metal1.eco eco/metal1_apply.py eco/metal1_route.py eco/metal1_splice.py \
                  eco/metal1_final.py eco/base_6_final_def.digest mk/metal1.mk
 
+# The router's result depends on its thread count, so the ECO's routing runs
+# at a fixed one, whatever NUM_CORES says.
+METAL1_THREADS = 4
+
 # LEFs in the platform's order, for the scratch sessions that read a DEF
 METAL1_LEFS = $(shell $(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')
 
@@ -47,11 +51,14 @@ metal1-layout:
 	openroad -python -no_splash -exit eco/metal1_apply.py $(BASE_RESULTS)/6_final.odb eco/metal1.eco \
 	  $(METAL1_WORK) 2>&1 | tee $(METAL1_WORK)/apply.log | grep -v '^\[INFO ODB' ; \
 	grep -q '^metal1_apply:' $(METAL1_WORK)/apply.log || exit 1; \
-	openroad -python -no_splash -exit eco/metal1_route.py $(METAL1_WORK) $(NUM_CORES) $$lefs \
-	  > $(METAL1_WORK)/route.log 2>&1; \
-	grep -E '^(metal1_route|FAIL)|DRT-0199|GRT-0018' $(METAL1_WORK)/route.log; \
-	grep -q '^metal1_route:' $(METAL1_WORK)/route.log && ! grep -q '^FAIL' $(METAL1_WORK)/route.log \
-	  && [ -s $(METAL1_WORK)/eco_routed.def ] || exit 1; \
+	for round in 1 2 3 4; do \
+	  openroad -python -no_splash -exit eco/metal1_route.py $(METAL1_WORK) $(METAL1_THREADS) $$lefs \
+	    > $(METAL1_WORK)/route_$$round.log 2>&1; \
+	  grep -E '^(metal1_route|FAIL)' $(METAL1_WORK)/route_$$round.log; \
+	  grep -q '^metal1_route: .* [1-9][0-9]* corner spacing misses' $(METAL1_WORK)/route_$$round.log || break; \
+	done; \
+	grep -q '^metal1_route: .* 0 corner spacing misses' $(METAL1_WORK)/route_$$round.log && [ -s $(METAL1_WORK)/eco_routed.def ] \
+	  || { echo "FAIL metal1-layout: the changed nets are not routed clean after $$round rounds"; exit 1; }; \
 	$(PYTHON) eco/metal1_splice.py --patched $(METAL1_WORK)/eco_patched.def --routed $(METAL1_WORK)/eco_routed.def \
 	  --nets $(METAL1_WORK)/eco_nets.txt --out $(METAL1_WORK)/eco_spliced.def || exit 1; \
 	openroad -python -no_splash -exit eco/metal1_final.py $(METAL1_WORK) $(METAL1_RESULTS)/6_1_fill.odb $$lefs \
