@@ -585,16 +585,19 @@ the chip share one memory, their MEM_BASE values must stay at least
 The change adds timed paths from the busy-flag registers of u_sched
 (core_clk) to the read-data register of u_csr (cfg_clk), of one core period
 (941 ps), so a pin-to-pin skew between core_clk and cfg_clk at the chip
-comes out of their slack as well (section 3.1). The used spares are marked
-in revision 1's spare list. The release run, its commit, the new paths'
-slack and revision 1's hand-off views are to be filled from the release
-run.
+comes out of their slack as well (section 3.1). On the first build of revision 1
+(flow of commit 2194dce) these paths held +497.0 ps of setup at SS and
++109.2 ps of hold at FF, and the busy flags' paths to the regional
+clock-gate enables lost 34.3 ps of setup (+690.2 ps) and gained 9.1 ps of
+hold (+55.7 ps). The used spares are marked in revision 1's spare list.
+Revision 1 has not had its release run yet, so its hand-off views are not
+released.
 
 Open items
 ==========
 
-Release 1.2 (Full 07) is signed off in both modes. The sign-off of release
-1.3 is to be filled from the release run. What stays open for the
+Release 1.2 (Full 07) is signed off in both modes. Release 1.3 (metal
+revision 1) is not released yet. What stays open for the
 chip is listed below with Full 07's figures.
 
 =============================  ==================================================

@@ -32,8 +32,15 @@ proc worst { args } {
 set gates [get_pins {u_clocks/*_enable$_DFF_P_/D}]
 set rdata [get_pins {u_csr/u_target/csr_rdata[0]$_SDFF_PN0_/D u_csr/u_target/csr_rdata[2]$_SDFF_PN0_/D}]
 set groups [list "busy flags to clock-gate enables" [list -from $busy -to $gates] \
-                 "busy flags, every path" [list -from $busy] \
-                 "into csr_rdata[0] and [2]" [list -to $rdata]]
+                 "busy flags, every path" [list -from $busy]]
+
+# In shift mode scan_en holds every scan flop on SI, so nothing is timed
+# into the read-data register's D pin.
+if { $mode == "shift" } {
+  set eco {}
+} else {
+  lappend groups "into csr_rdata[0] and [2]" [list -to $rdata]
+}
 if { [llength $eco] > 0 } {
   lappend groups "busy flags to read data" [list -from $busy -through $eco] \
                  "through the ECO's nets" [list -through $eco]

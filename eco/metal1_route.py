@@ -87,7 +87,8 @@ print(f"metal1_route: {held} nets held as {shapes} fixed shapes, {len(changed)} 
 
 # Corner spacing
 # The router does not judge the convex-corner rule of M2 to M5 between its
-# new wires and fixed shapes, and the kit's deck does (M3.S.6). So each round
+# new wires and fixed shapes, and the kit's deck does (M3.S.6). A gap of
+# exactly the rule's value counts as a miss, as sign-off's checker counts it. So each round
 # measures every corner of the new wires against the other nets' shapes on
 # the same layer, and a corner that breaks the rule becomes a keep-out for
 # the next round.
@@ -186,7 +187,7 @@ def corner_misses(index):
                     # The other shape lies wholly in the corner's diagonal quadrant
                     gap_x = (u1 - x) if step_x > 0 else (x - u2)
                     gap_y = (v1 - y) if step_y > 0 else (y - v2)
-                    if 0 < gap_x < limit and 0 < gap_y < limit:
+                    if 0 < gap_x <= limit and 0 < gap_y <= limit:
                         misses.add((layer, min(x, x + step_x * gap_x), min(y, y + step_y * gap_y),
                                     max(x, x + step_x * gap_x), max(y, y + step_y * gap_y), name, other))
         # The held shapes' convex corners against the new wires
@@ -207,7 +208,7 @@ def corner_misses(index):
                     for x1, y1, x2, y2 in boxes:
                         gap_x = (x1 - x) if step_x > 0 else (x - x2)
                         gap_y = (y1 - y) if step_y > 0 else (y - y2)
-                        if 0 < gap_x < limit and 0 < gap_y < limit:
+                        if 0 < gap_x <= limit and 0 < gap_y <= limit:
                             misses.add((layer, min(x, x + step_x * gap_x), min(y, y + step_y * gap_y),
                                         max(x, x + step_x * gap_x), max(y, y + step_y * gap_y), name, other))
     return sorted(misses)

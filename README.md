@@ -27,6 +27,51 @@ is [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
+**Release 1.3 (metal revision 1 of release 1.2), in progress.** The change
+adds the idle bit STATUS[2] = !(frame_busy | memwr_busy) and sets ID[7:0],
+the metal revision, to 0x01 (specification, section 10), made in metal only
+from six of release 1.2's spare cells. The frozen RTL, bench and model stay
+release 1.2's; the changes to them are patches in `eco/` that `make
+metal1-sources` applies to a copy in `build/metal1/src`. `make metal1`
+rebuilds release 1.2's database (base variant, always at 12 threads),
+checks its final DEF against Full 07's digest (`make base-digest`), applies
+the change list `eco/metal1.eco` to a copy, routes only the 16 changed nets
+on M2 to M5 with every other wire held, and writes the variant `metal1`;
+`make signoff` signs off both blocks, each with its own configuration
+(`signoff/luino_fba.toml`, `signoff/luino_fba_metal1.toml`).
+
+- A clean rebuild through the base's ECO stage reproduced Full 07's final
+  DEF (SHA-1 1ba468ba..., 1,696,919 lines) and every stage digest
+  ([record](runs/metal1_base_rebuild.rst)).
+- The changed block, built on Full 07's database by the flow of commit
+  2194dce ([record](runs/metal1_eco_01.rst)), is not signed off yet:
+  `signoff run signoff/luino_fba_metal1.toml --record` failed only
+  `routing`, on one corner-to-corner gap on M3 between a rerouted tie net
+  and a held net (18 by 20 nm, rule 20 nm). Every other check passed,
+  among them `frozen` (no cell added, removed, moved or resized; base
+  layers, ports, pins, pin order, outline and clock trees unchanged;
+  nothing above M5 changed; 16 nets rerouted), `equiv` against the patched
+  RTL synthesised afresh, `rtl`, `bench`, `gatesim` (24 of 24),
+  `mutants`, `coverage`, `slack` in both modes and corners, `drc` on the
+  sampled windows, `lvs`, `ir` and `faults` (the three broken copies
+  caught). The routing step's corner measure counted that gap as clean and
+  now counts it; the fixed flow has not yet been through sign-off. The
+  run's figures were not recorded in `runs/signoff.csv`.
+- The project checks on that database pass: clock report (core_clk
+  insertion 318.2 ps at SS, skew 55.9 ps, gate spread 10.4 ps, gated
+  share 88.7%, the same as release 1.2), spare check with the six used
+  spares named, utilization, SLVT share 21.8%, hold census (2,382), reset
+  simulation 18 of 18, scan flush 16 of 16, and the read-back of its
+  hand-off views (`build/handoff/metal1`).
+- Not yet done: the sign-off of the changed block with the fixed corner
+  measure, one `make signoff` of the final commit from an empty build
+  folder through both blocks' sign-off, the power split of the changed
+  block, its recorded figures and its release run.
+
+The picture of the changed block marks the used spares and the ECO's nets:
+
+![Metal revision 1](runs/luino_fba_metal1_layout.png)
+
 **Release 1.2, signed off.** The seventh full `make signoff` (Full 07) ran
 from synthesis to the project's checks in a fresh clone of commit f9c402a
 with an empty build folder (`NUM_CORES=12 SIGNOFF_ARGS=--record`, 3 h 15
@@ -123,10 +168,10 @@ Open, and weak points found on the way:
   list left out the tie cells (fixed in commit 25c6ff8), and its scan flush
   and view read-back were stopped to free the machine. They were run again
   from commit 25c6ff8 on the same database (the last rows of the table).
-- The ECO's closing line in `eco.rpt` is an estimate from global-route
-  parasitics taken after the detailed route; it read -41.1 ps on Full 07,
-  where the final report and sign-off read +14.9 ps. It is no figure of the
-  routed block and should be replaced by an extracted one.
+- Metal revision 1: the items named under Status, and the routing step's
+  corner measure, which is stricter than the kit's deck (19 or 20 misses in
+  the first round against the deck's four, so it keeps the new wires
+  further from some held shapes than needed).
 - DRC was judged on the windows that signoff samples (74 of 368); other
   windows were not run.
 - The SRAM timing views are typical only, so paths through the macros and
@@ -194,7 +239,7 @@ threads from an empty build folder on a machine shared with other runs
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make model` | the two Murphi models (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | flow stages, a database saved after each |
-| `make signoff` | every stage to GDS, the ECO, the hand-off views, then `signoff run` and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | every stage to GDS, the ECO, then for release 1.2 and for metal revision 1 side by side (half the cores each): the hand-off views (`build/handoff/`, `build/handoff/metal1/`), `signoff run` and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for each mode and for the models, pin placement and the spare-cell list in `build/handoff/` |
 | `make grt` | the flow to global route, where clock-step changes are judged before a detailed route |
 | `make check-clocks` | the clock report: insertion, skew, gate spread, gated share, enables, and slew at every clock-tree pin (at most 100 ps), one session a mode and corner |
@@ -205,10 +250,15 @@ threads from an empty build folder on a machine shared with other runs
 | `make tests-owed` | RTL-only checks with bound checkers and a skewing synchronizer model (`make tests-owed-selftest` shows them failing) |
 | `make eco` | the scripted ECO on the routed database, part of `make signoff`: on the routed parasitics, with both modes merged, it repairs hold below `ECO_HOLD_TARGET` (15 ps), slew and far clock sinks, and leaves the database as it is when nothing is below the target |
 | `make check-spares` | the spare-cell check: every spare present, tied, unresized and unmoved since legalization, and every flop within 25 um of a spare of each kind (`SPARE_DB`, `SPARE_REFERENCE`) |
-| `make layout-picture` | the picture above, `runs/luino_fba_layout.png`, from `PICTURE_DB` |
+| `make layout-picture` | the picture above, `runs/luino_fba_layout.png`, from `PICTURE_DB`; with `FLOW_VARIANT=metal1`, `runs/luino_fba_metal1_layout.png` with the used spares and the ECO's nets |
+| `make metal1` | release 1.2's database, its digest against Full 07's (`make base-digest`), then metal revision 1: the patched sources, the ECO on a copy (`eco/metal1.eco`), the patched RTL synthesised afresh, and the new paths' timing (`make metal1-paths`) |
+| `make metal1-sources` | applies `eco/*.patch` to a copy of the RTL, bench and model in `build/metal1/src` and writes the changed block's design description |
 | `make layout-image` | the routed metal picture in `runs/` from the GDS |
 
-Set `NUM_CORES` (default 8) to pin the thread count. `build/` holds every
+Set `NUM_CORES` (default 8) to pin the thread count of the checks; the base
+variant's flow always runs at 12 threads, and the ECO's routing at 4, so
+that they repeat. The project checks take `FLOW_VARIANT=metal1` for the
+changed block. `build/` holds every
 result; it may be a link to a cache folder. A stage is redone when the
 content of its inputs changes, so a fresh checkout reuses a kept build
 folder.
@@ -223,7 +273,8 @@ folder.
 | `tests/cases/` | generated vectors (with their generator) and the checks' bad inputs |
 | `flow/` | flow settings, Tcl and Python stage scripts, constraints by mode |
 | `scripts/` | the project's own checks: reset simulation, scan flush, clock report, power split, hold census, spare cells, SLVT share, utilization, view read-back |
-| `signoff/` | the sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | the sign-off configurations of release 1.2 and of metal revision 1, what they share, the specification's limits and the pending list |
+| `eco/` | metal revision 1: the patches to the RTL, bench and model, the change list, the ECO's scripts and release 1.2's DEF digest |
 | `runs/signoff.csv` | sign-off's recorded figures, written by `signoff run --record` |
 | `doc/` | specification, interface, integration note and review |
 | `runs/` | the table of runs and a record of each run that decided something |
