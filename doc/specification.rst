@@ -192,8 +192,8 @@ database (run record Metal 01, flow of commit 2194dce) used six spares,
 routed 16 nets on M2 to M5 and passed ``frozen`` with no cell added,
 removed, moved or resized and nothing above M5 changed. Its sign-off failed
 only ``routing``, on one corner-to-corner gap of 18 by 20 nm on M3 that the
-routing step's corner measure had counted as clean; the measure now counts
-it. A clean rebuild of
+routing step's corner measure had counted as clean. The measure now counts
+it, and sign-off's routing check passes on a database of the fixed flow. A clean rebuild of
 the base through its ECO stage reproduced Full 07's final DEF (run record
 Rebuild 01). The release run, and one ``make signoff`` of the final commit
 through both blocks, are still to be made.

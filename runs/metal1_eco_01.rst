@@ -169,3 +169,13 @@ Not checked here
 The kit has no antenna rules, so sign-off's antenna check does not apply;
 the longest new net is about 85 um (eco1_core_busy_drive). DRC is judged
 on sign-off's sampled windows only.
+
+Run of the fixed measure
+========================
+
+The flow of commit afeefcd, in a separate clone whose build folder held a
+copy of the same base results, routed the 16 nets in three rounds (20, 2
+and 0 misses, 22 keep-outs); its final DEF has SHA-1 d4269b60... and
+1,697,195 lines. ``signoff run signoff/luino_fba_metal1.toml --only
+routing`` on it passed (6 of 6 items, 657 s). The rest of sign-off has not
+been run on that database.

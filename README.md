@@ -55,7 +55,9 @@ on M2 to M5 with every other wire held, and writes the variant `metal1`;
   `mutants`, `coverage`, `slack` in both modes and corners, `drc` on the
   sampled windows, `lvs`, `ir` and `faults` (the three broken copies
   caught). The routing step's corner measure counted that gap as clean and
-  now counts it; the fixed flow has not yet been through sign-off. The
+  now counts it (commit afeefcd); on a database of the fixed flow,
+  `signoff run --only routing` passes (6 of 6), and the rest of sign-off
+  has not been run on it yet. The
   run's figures were not recorded in `runs/signoff.csv`.
 - The project checks on that database pass: clock report (core_clk
   insertion 318.2 ps at SS, skew 55.9 ps, gate spread 10.4 ps, gated
