@@ -15,6 +15,11 @@ module csr_core (
   output logic        cfg_req_valid,
   input  logic        cfg_done,
 
+  // Window base
+  input  logic [31:21] register_base,
+  input  logic        core_idle,
+  output logic [31:21] mem_base,
+
   // Counters and status
   input  logic        noc_link_up,
   input  logic [31:0] frames_sent,
@@ -88,6 +93,17 @@ module csr_core (
       core_ok <= 1'b0;
     end else begin
       core_ok <= core_ready & !orphan;
+    end
+  end
+
+  // ==========================================================================
+  // Window base
+  // ==========================================================================
+  // The core follows MEM_BASE only while no frame is in flight, so that a cfg
+  // reset, which clears the register, moves no access of a frame in flight.
+  always_ff @(posedge clk) begin
+    if (core_idle) begin
+      mem_base <= register_base;
     end
   end
 

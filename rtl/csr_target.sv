@@ -41,6 +41,7 @@ module csr_target (
 
   // Counters and status from the core side
   input  logic        link_up,
+  input  logic        core_idle,
   input  logic [31:0] frames_sent,
   input  logic [31:0] frames_lost,
   input  logic [31:0] read_errors,
@@ -68,7 +69,7 @@ module csr_target (
   localparam logic [9:0] REG_MODE_HI      = 10'h00E;
   localparam logic [9:0] REG_MODE_CMD     = 10'h00F;
 
-  localparam logic [31:0] ID_VALUE = 32'h4C46_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4C46_0200;
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -313,7 +314,7 @@ module csr_target (
     case (read_offset)
       REG_ID           : read_value = ID_VALUE;
       REG_CTRL         : read_value = {31'd0, run};
-      REG_STATUS       : read_value = {30'd0, link_up, core_ok};
+      REG_STATUS       : read_value = {29'd0, core_idle, link_up, core_ok};
       REG_IRQ_STATUS   : read_value = {28'd0, irq_status};
       REG_IRQ_ENABLE   : read_value = {28'd0, irq_enable};
       REG_MEM_BASE     : read_value = {mem_base, 21'd0};

@@ -47,12 +47,12 @@ module frame_header
     endcase
   end
 
-  // Fibonacci feedback
+  // Fibonacci feedback of the GB 20600-2006 generators
   always_comb begin
     case (generator)
-      HDR_PN420: feedback = state[0] ^ state[2] ^ state[3] ^ state[4];
-      HDR_PN595: feedback = state[0] ^ state[3];
-      default:   feedback = state[0] ^ state[4];
+      HDR_PN420: feedback = state[0] ^ state[2] ^ state[3] ^ state[7];
+      HDR_PN595: feedback = state[0] ^ state[7];
+      default:   feedback = state[0] ^ state[1] ^ state[2] ^ state[7];
     endcase
   end
 

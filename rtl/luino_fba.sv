@@ -106,6 +106,7 @@ module luino_fba
   logic core_rst_sync;
   logic cfg_rst_sync;
   logic noc_rst_sync;
+  logic noc_rst_core;
 
   logic ingress_busy;
   logic memwr_busy;
@@ -139,7 +140,8 @@ module luino_fba
     .gclk_frame    (gclk_frame),
     .core_rst_sync (core_rst_sync),
     .cfg_rst_sync  (cfg_rst_sync),
-    .noc_rst_sync  (noc_rst_sync)
+    .noc_rst_sync  (noc_rst_sync),
+    .noc_rst_core  (noc_rst_core)
   );
 
   // Core reset distribution, one register per region. The core side stays in
@@ -258,7 +260,8 @@ module luino_fba
     .cfg_wdata     (cfg_wdata),
     .cfg_done      (cfg_done),
     .cfg_rdata     (cfg_rdata),
-    .noc_link_up   (link_up),
+    .noc_link_up   (link_up & !noc_rst_core),
+    .core_idle     (!(frame_busy | memwr_busy)),
     .frames_sent   (frames_sent),
     .frames_lost   (frames_lost),
     .read_errors   (read_errors),

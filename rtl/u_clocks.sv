@@ -30,7 +30,8 @@ module u_clocks (
 
   output logic core_rst_sync,
   output logic cfg_rst_sync,
-  output logic noc_rst_sync
+  output logic noc_rst_sync,
+  output logic noc_rst_core
 );
 
   // --------------------------------------------------------------------------
@@ -79,6 +80,14 @@ module u_clocks (
     .rst_n_in  (noc_rst_n),
     .test_mode (scan_mode),
     .rst_out   (noc_rst_sync)
+  );
+
+  // noc_rst_n seen in core_clk, for the link status only
+  reset_sync u_noc_rst_core (
+    .clk       (core_clk_root),
+    .rst_n_in  (noc_rst_n),
+    .test_mode (scan_mode),
+    .rst_out   (noc_rst_core)
   );
 
   // --------------------------------------------------------------------------

@@ -43,6 +43,7 @@ module u_csr (
 
   // Counters and status
   input  logic         noc_link_up,
+  input  logic         core_idle,
   input  logic [31:0]  frames_sent,
   input  logic [31:0]  frames_lost,
   input  logic [31:0]  read_errors,
@@ -50,6 +51,7 @@ module u_csr (
   input  logic [31:0]  tid_errors
 );
 
+  logic [31:21] register_base;
   logic        request_toggle;
   logic        acknowledge_toggle;
   logic        core_ok;
@@ -87,7 +89,7 @@ module u_csr (
     .csr_rresp          (csr_rresp),
     .csr_irq            (csr_irq),
     .run                (run),
-    .mem_base           (mem_base),
+    .mem_base           (register_base),
     .request_toggle     (request_toggle),
     .acknowledge_toggle (acknowledge_toggle),
     .core_ok            (core_ok),
@@ -96,6 +98,7 @@ module u_csr (
     .command_wdata      (cfg_wdata),
     .command_rdata      (cfg_rdata),
     .link_up            (link_up_held),
+    .core_idle          (core_idle),
     .frames_sent        (frames_sent_held),
     .frames_lost        (frames_lost_held),
     .read_errors        (read_errors_held),
@@ -117,6 +120,9 @@ module u_csr (
     .core_ok            (core_ok),
     .cfg_req_valid      (cfg_req_valid),
     .cfg_done           (cfg_done),
+    .register_base      (register_base),
+    .core_idle          (core_idle),
+    .mem_base           (mem_base),
     .noc_link_up        (noc_link_up),
     .frames_sent        (frames_sent),
     .frames_lost        (frames_lost),

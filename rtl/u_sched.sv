@@ -134,6 +134,8 @@ module u_sched
   logic        rotate;
   logic [9:0]  pn_current;
   logic [9:0]  pn_start;
+  logic [7:0]  pn420_state;
+  logic [8:0]  pn945_state;
   logic [9:0]  pn_stored;
   logic [8:0]  beats;
   logic [15:0] frame;
@@ -274,21 +276,28 @@ module u_sched
   // Header start state, stored inverted so that a cleared table reads all ones
   assign pn_current = ~state_word[STATE_PN_LO +: 10];
 
+  // A stored value that is 0 at the header's width would give a constant
+  // header, so all ones replaces it.
+  assign pn420_state = (pn_current[7:0] == 8'd0) ? 8'hFF : pn_current[7:0];
+  assign pn945_state = (pn_current[8:0] == 9'd0) ? 9'h1FF : pn_current[8:0];
+
   always_comb begin
     case (hdr)
-      HDR_PN420 : pn_start = {2'b00, pn_current[7:0]};
+      HDR_PN420 : pn_start = {2'b00, pn420_state};
       HDR_PN595 : pn_start = 10'h3FF;
-      default   : pn_start = {1'b0, pn_current[8:0]};
+      default   : pn_start = {1'b0, pn945_state};
     endcase
   end
 
   always_comb begin
     pn_stored = pn_current;
     if (rotate && hdr == HDR_PN420) begin
-      pn_stored[7:0] = {pn_current[0] ^ pn_current[2] ^ pn_current[3] ^ pn_current[4], pn_current[7:1]};
+      pn_stored[7:0] = {pn420_state[0] ^ pn420_state[2] ^ pn420_state[3] ^ pn420_state[7],
+                        pn420_state[7:1]};
     end
     if (rotate && hdr == HDR_PN945) begin
-      pn_stored[8:0] = {pn_current[0] ^ pn_current[4], pn_current[8:1]};
+      pn_stored[8:0] = {pn945_state[0] ^ pn945_state[1] ^ pn945_state[2] ^ pn945_state[7],
+                        pn945_state[8:1]};
     end
   end
 

@@ -19,10 +19,13 @@ set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
 # The SRAM views are characterized at the typical corner only, so their arcs
-# carry twice the derate of the cells.
+# carry twice the derate of the cells, and their setup and hold checks grow
+# by 10%. The early factor scales hold checks and the late factor setup.
 set sram_cells [get_lib_cells {*/fakeram7_128x64 */fakeram_256x128 */fakeram_256x64}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late  -cell_delay 1.10 $sram_cells
+set_timing_derate -early -cell_check 1.10 $sram_cells
+set_timing_derate -late  -cell_check 1.10 $sram_cells
 
 # ----------------------------------------------------------------------------
 # Mode
