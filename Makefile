@@ -6,10 +6,9 @@ SHELL := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
 
 NUM_CORES    ?= 8
-# The flow repeats byte for byte only at a fixed thread count. Release 1.2
-# (Full 07) was built at 12 threads, and its layers are the base of every
-# metal-only change, so the base variant is always built at 12, whatever
-# NUM_CORES says; NUM_CORES sets the threads of the checks and other variants.
+# The flow repeats byte for byte only at a fixed thread count, so the base
+# variant is always built at 12 threads, whatever NUM_CORES says. NUM_CORES
+# sets the threads of the checks and of other variants.
 BASE_THREADS  = 12
 FLOW_THREADS  = $(if $(filter base,$(FLOW_VARIANT)),$(BASE_THREADS),$(NUM_CORES))
 FLOW_HOME    ?= /opt/orfs/flow

@@ -14,10 +14,9 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 # ----------------------------------------------------------------------------
 # A metal-only change has a final database but no stages of its own: its
 # floorplan, placement, clock tree and scan report are those of the variant
-# it changes. Its RTL and bench are the patched copies.
-CHANGED_FROM_metal1 = base
-SOURCES_metal1      = $(METAL1_SRC)
-CHANGES_metal1      = eco/metal1.eco
+# it names in CHANGED_FROM_<variant>. The block's RTL and bench are the
+# patched copies.
+SOURCES_base = $(BLOCK_SRC)
 
 CHANGED_FROM  = $(CHANGED_FROM_$(FLOW_VARIANT))
 START_RESULTS = $(FLOW_WORK)/results/asap7/luino_fba/$(or $(CHANGED_FROM),$(FLOW_VARIANT))
@@ -34,7 +33,7 @@ CHECKS_OUT = $(CHECKS_DIR)$(if $(filter-out base,$(FLOW_VARIANT)),/$(FLOW_VARIAN
 # final netlist is simulated.
 RESET_NETLIST ?= $(FLOW_RESULTS)/$(if $(CHANGED_FROM),6_final.v,1_2_yosys.v)
 
-check-reset-sim:
+check-reset-sim: sources
 	$(PYTHON) scripts/reset_sim --netlist $(RESET_NETLIST) --rtl-dir $(SOURCE_DIR)/rtl --tb-dir $(SOURCE_DIR)/tb \
 	  --out $(CHECKS_OUT)/reset_sim
 

@@ -6,8 +6,8 @@ CI_OUT      = build/signoff/ci
 CI_LOGS     = build/ci
 CI_PLACED   = $(FLOW_RESULTS)/3_3_place_gp.odb
 CI_FUNCTION = lock,design,bench,mutants,coverage
-CI_METAL1   = lock,design,bench,faults
-CI_STEPS    = ci-lock ci-model ci-tests ci-function ci-metal1 ci-flow ci-early ci-selftest
+CI_FAULTS   = faults
+CI_STEPS    = ci-lock ci-model ci-tests ci-function ci-faults ci-flow ci-early ci-selftest
 
 # ----------------------------------------------------------------------------
 # Cores
@@ -18,13 +18,13 @@ CI_STEPS    = ci-lock ci-model ci-tests ci-function ci-metal1 ci-flow ci-early c
 # function checks on their cores. Once the flow has placed, the early run
 # and the self-tests share the flow's eight cores and the spare one.
 CI_FUNCTION_CORES = 6
-CI_METAL1_CORES   = $(CI_FUNCTION_CORES)
+CI_FAULTS_CORES   = $(CI_FUNCTION_CORES)
 CI_FLOW_CORES     = 8
 CI_EARLY_CORES    = 4
 CI_SELFTEST_JOBS  = 5
 CI_TESTS_JOBS     = 2
 
-.PHONY: ci ci-lock ci-model ci-tests ci-function ci-metal1 ci-early ci-selftest
+.PHONY: ci ci-lock ci-model ci-tests ci-function ci-faults ci-early ci-selftest
 
 # ----------------------------------------------------------------------------
 # Landing run
@@ -43,7 +43,7 @@ ci:
 	  echo "ended $$1 after $$(( $$(date +%s) - start )) s"; \
 	}; \
 	{ step ci-lock; step ci-model; step ci-tests; } & \
-	{ step ci-function; step ci-metal1; } & \
+	{ step ci-function; step ci-faults; } & \
 	{ step ci-flow NUM_CORES=$(CI_FLOW_CORES); step ci-early & step ci-selftest & wait; } & \
 	wait; \
 	passed=0; failed=0; \
@@ -76,13 +76,13 @@ ci-tests:
 	$(MAKE) --no-print-directory tests-owed tests-owed-selftest OWED_JOBS=$(CI_TESTS_JOBS)
 
 ci-function:
+	$(MAKE) --no-print-directory sources
 	signoff run signoff/luino_fba.toml -D variant=$(FLOW_VARIANT) --only $(CI_FUNCTION) -j $(CI_FUNCTION_CORES) --out $(CI_OUT)/function
 
-# Metal revision 1: the patched sources, and the bench on them and on each
-# broken copy that the configuration plants
-ci-metal1:
-	$(MAKE) --no-print-directory metal1-sources
-	signoff run signoff/luino_fba_metal1.toml --only $(CI_METAL1) -j $(CI_METAL1_CORES) --out $(CI_OUT)/metal1
+# The bench on each broken copy of the RTL that the configuration plants
+ci-faults:
+	$(MAKE) --no-print-directory sources
+	signoff run signoff/luino_fba.toml -D variant=$(FLOW_VARIANT) --only $(CI_FAULTS) -j $(CI_FAULTS_CORES) --out $(CI_OUT)/faults
 
 ci-early:
 	signoff run signoff/luino_fba.toml -D variant=$(FLOW_VARIANT) --early $(CI_PLACED) -j $(CI_EARLY_CORES) --out $(CI_OUT)/early

@@ -21,7 +21,7 @@ signoff-block:
 	  || { tail -20 build/signoff_handoff.log; echo "make signoff: FAIL handoff"; exit 1; }
 	@$(MAKE) --no-print-directory signoff-run FLOW_VARIANT=base
 
-signoff-run:
+signoff-run: sources
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG_$(FLOW_VARIANT)) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/$(FLOW_VARIANT) \
 	  || failed="$$failed signoff"; \

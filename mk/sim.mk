@@ -9,8 +9,8 @@ SIM_BINARY     := $(SIM_DIR)/obj/V$(SIM_TOP)
 SIM_JOBS       ?= 8
 SIM_PERIOD_NS  ?= 0.941
 
-# A variant with patched sources (metal1) runs the bench on the patched
-# copies of the same files, which make metal1-sources writes.
+# The bench runs on the patched copies of the sources that make sources
+# writes.
 SIM_SOURCES    := $(if $(SOURCES_$(FLOW_VARIANT)),$(SOURCES_$(FLOW_VARIANT))/)
 SIM_TB_FILES   := $(addprefix $(SIM_SOURCES),tb/tb_pkg.sv \
                   $(filter-out tb/tb_pkg.sv,$(sort $(wildcard tb/tb_*.sv))) \
@@ -46,7 +46,7 @@ SIM_ARGS_reset_min  := +test=reset_min +case=reset +seed=3 +verilator+rand+reset
 sim-build: $(SIM_BINARY)
 
 ifneq ($(SIM_SOURCES),)
-$(SIM_TB_FILES) $(SIM_RTL_FILES) $(SIM_MODELS): $(METAL1_DESIGN) ;
+$(SIM_TB_FILES) $(SIM_RTL_FILES) $(SIM_MODELS): $(BLOCK_DESIGN) ;
 endif
 
 $(SIM_BINARY): $(SIM_TB_FILES) $(SIM_RTL_FILES) $(SIM_MODELS)

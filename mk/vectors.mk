@@ -20,9 +20,11 @@ vectors-check:
 	$(PYTHON) -B $(MODEL_DIR)/gen_vectors.py --out $(VECTORS_SCRATCH)
 	diff -r -x selftest $(CASES_DIR) $(VECTORS_SCRATCH)
 
-# The second and third runs feed a wrong FI step and a ring margin of one;
-# each must make a check fail, so the checks are seen to reject bad rules.
+# The later runs feed a wrong FI step, a ring margin of one and release
+# 1.2's PN420 taps; each must make a check fail, so the checks are seen to
+# reject bad rules.
 model-check:
 	$(PYTHON) -B $(MODEL_DIR)/check_model.py
 	$(PYTHON) -B $(MODEL_DIR)/check_model.py --fi-step 1302 --expect-fail
 	$(PYTHON) -B $(MODEL_DIR)/check_model.py --ring-margin 1 --expect-fail
+	$(PYTHON) -B $(MODEL_DIR)/check_model.py --pn420-taps 0,2,3,4 --expect-fail

@@ -58,6 +58,29 @@ def check_header_periods(args):
     return ", ".join(results)
 
 
+def check_header_recurrence(args):
+    # every chip obeys the recurrence of the standard's generator
+    lags = {rules.HDR_PN420: (1, 5, 6, 8), rules.HDR_PN595: (3, 10), rules.HDR_PN945: (2, 7, 8, 9)}
+    checked = 0
+    for hdr, lag in lags.items():
+        for start in (1, 0x5A, (1 << rules.HEADER_WIDTH[hdr]) - 1):
+            chips = rules.header_bits(hdr, start)
+            for n in range(max(lag), len(chips)):
+                expected = 0
+                for k in lag:
+                    expected ^= chips[n - k]
+                require(chips[n] == expected, "%s from %x: chip %d breaks the recurrence"
+                        % (rules.HDR_NAMES[hdr], start, n))
+                checked += 1
+    for hdr in (rules.HDR_PN420, rules.HDR_PN945):
+        width = rules.HEADER_WIDTH[hdr]
+        require(rules.header_start(hdr, 1 << width) == (1 << width) - 1,
+                "%s start from a zero stored value" % rules.HDR_NAMES[hdr])
+        require(rules.advance_pn_state(hdr, 1 << width) & ((1 << width) - 1) != 0,
+                "%s rotation of a zero stored value" % rules.HDR_NAMES[hdr])
+    return "%d chips obey G255, G1023 and G511; a zero start becomes all ones" % checked
+
+
 def check_fi_permutation(args):
     order = rules.fi_permutation(args.fi_step)
     require(sorted(order) == list(range(rules.BODY_LABELS)),
@@ -257,7 +280,7 @@ def direct_first_frame(channel, mod, hdr, m720, tps_info, mem_base, fi_step):
              if not (abs(x) == 5 and abs(y) == 5)]
     symbols = []
     lengths = {0: 420, 1: 595, 2: 945}
-    taps = {0: (0, 2, 3, 4), 1: (0, 3), 2: (0, 4)}
+    taps = {0: (0, 2, 3, 7), 1: (0, 7), 2: (0, 1, 2, 7)}
     state = [1] * {0: 8, 1: 10, 2: 9}[hdr]
     for j in range(lengths[hdr]):
         value = 0xE000 if state[0] else 0x2000
@@ -319,6 +342,7 @@ CHECKS = (
     ("nr_code",         check_nr_code),
     ("nr_labels",       check_nr_labels),
     ("header_periods",  check_header_periods),
+    ("header_chips",    check_header_recurrence),
     ("fi_permutation",  check_fi_permutation),
     ("mapper",          check_mapper),
     ("beats",           check_beats),
@@ -337,9 +361,12 @@ def main():
     parser.add_argument("--ring-margin", type=int, default=rules.RING_MARGIN)
     parser.add_argument("--masks", type=lambda text: tuple(int(v, 0) for v in text.split(",")),
                         default=rules.KERDOCK_MASKS)
+    parser.add_argument("--pn420-taps", type=lambda text: tuple(int(v) for v in text.split(",")),
+                        default=rules.HEADER_TAPS[rules.HDR_PN420])
     parser.add_argument("--expect-fail", action="store_true",
                         help="succeed only if at least one check fails")
     args = parser.parse_args()
+    rules.HEADER_TAPS[rules.HDR_PN420] = args.pn420_taps
 
     failures = 0
     for name, check in CHECKS:

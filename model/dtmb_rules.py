@@ -45,8 +45,9 @@ HDR_NAMES     = {0: "PN420", 1: "PN595", 2: "PN945"}
 HEADER_LENGTH = {0: 420, 1: 595, 2: 945}
 HEADER_WIDTH  = {0: 8, 1: 10, 2: 9}
 
-# feedback taps of the Fibonacci generators, as state bit indices
-HEADER_TAPS = {0: (0, 2, 3, 4), 1: (0, 3), 2: (0, 4)}
+# feedback taps of the Fibonacci generators, as state bit indices: G255,
+# G1023 and G511 of GB 20600-2006
+HEADER_TAPS = {0: (0, 2, 3, 7), 1: (0, 7), 2: (0, 1, 2, 7)}
 
 HEADER_LEVEL = 8192
 
@@ -285,10 +286,12 @@ def lfsr_step(state, hdr):
 
 
 def header_start(hdr, pn_state):
+    # a stored value of 0 at the header's width is replaced by all ones
     hdr = effective_hdr(hdr)
     if hdr == HDR_PN595:
         return 0x3FF
-    return pn_state & ((1 << HEADER_WIDTH[hdr]) - 1)
+    mask = (1 << HEADER_WIDTH[hdr]) - 1
+    return (pn_state & mask) or mask
 
 
 def header_bits(hdr, start):
@@ -307,7 +310,7 @@ def advance_pn_state(hdr, pn_state):
     if hdr == HDR_PN595:
         return pn_state
     width = HEADER_WIDTH[hdr]
-    low = pn_state & ((1 << width) - 1)
+    low = header_start(hdr, pn_state)
     return (pn_state & ~((1 << width) - 1) & 0x3FF) | lfsr_step(low, hdr)
 
 

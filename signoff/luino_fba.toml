@@ -1,6 +1,9 @@
 # luino_fba sign-off configuration; the limits come from the specification
-include = ["signoff/luino_fba.limits.toml", "signoff/luino_fba_common.toml"]
-design  = "design.json"
+include = ["signoff/luino_fba.limits.toml", "signoff/luino_fba_common.toml",
+           "signoff/luino_fba_faults.toml"]
+
+# The RTL and model with the bench changes applied, which make sources writes
+design  = "build/src/design.json"
 
 # the flow variant judged: signoff run ... -D variant=NAME
 [vars]

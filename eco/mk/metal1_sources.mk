@@ -14,7 +14,7 @@ METAL1_DESIGN  = $(METAL1_DIR)/design.json
 
 metal1-sources: $(METAL1_DESIGN)
 
-$(METAL1_DESIGN): $(METAL1_PATCHES) design.json scripts/metal1_design $(wildcard rtl/*.sv) \
+$(METAL1_DESIGN): $(METAL1_PATCHES) design.json scripts/source_design $(wildcard rtl/*.sv) \
                   $(shell find tb model -type f -not -name '*.pyc' 2>/dev/null)
 	rm -rf $(METAL1_SRC)
 	mkdir -p $(METAL1_SRC)
@@ -22,4 +22,4 @@ $(METAL1_DESIGN): $(METAL1_PATCHES) design.json scripts/metal1_design $(wildcard
 	for patch in $(METAL1_PATCHES); do \
 	  patch -d $(METAL1_SRC) -p1 --no-backup-if-mismatch --forward --batch < $$patch || exit 1; \
 	done
-	$(PYTHON) scripts/metal1_design --design design.json --source $(METAL1_SRC) --out $@
+	$(PYTHON) scripts/source_design --design design.json --source $(METAL1_SRC) --out $@
