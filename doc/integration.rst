@@ -29,10 +29,9 @@ figures are in their run records (``runs/full_07_release_1_2.rst``,
 ``runs/full_05_release_1_1.rst``, ``runs/full_04_signed_off.rst``). Release
 1.2 adds spare cells (section 8) and changes the clock latency little
 (core_clk insertion 318.2 ps at SS against 323.7 in 1.1), but a top must
-take 1.2's views. Release 1.3 is metal revision 1 of release 1.2, on the
-same base layers with a change of function in metal (section 8.4), and
-software tells the two revisions apart by ID[7:0]. Section 9 lists what
-stays open for the chip.
+take 1.2's views. Release 1.4 is a new layout of changed RTL on the same
+outline, pins and straps (section 8.4). Section 9 lists what stays open for
+the chip.
 
 Placement on the chip
 =====================
@@ -71,9 +70,15 @@ the block only above M7. Full 01's GDS has no shape that lies wholly inside
 that strip.
 
 Each copy has its own register file and its own MEM_BASE. A copy's 128
-channel windows of 2 MiB take 256 MiB from MEM_BASE on, so where the two
-copies share one memory, software must set their MEM_BASE values at least
-256 MiB apart.
+channel windows of 2 MiB take 256 MiB from MEM_BASE on, wrapping at 4 GiB,
+so where the two copies share one memory, software must set their MEM_BASE
+values at least 256 MiB apart.
+
+Each copy is delivered with 56 burst-table entries (``BURST_ENTRIES``),
+which hide a fabric read latency of about 4.2 us at full output rate,
+averaged over frames of all channels, and 3.9 us for frames at the worst
+burst count (specification, section 4.5). A longer read latency lowers the
+output rate.
 
 West edge
 ---------
@@ -272,8 +277,9 @@ constraints bound each pin's path to the first stage of its synchronizer to
 941 ps without a hold check, and the timing models carry that bound as a
 setup arc against the domain's clock. In shift mode scan_mode holds every
 domain out of reset whatever the pins do. What each reset does at the
-ports, and when each port takes its first transfer after release, is given
-in *Luino-FBA ports and registers*, section 8.
+ports, from which clock edge after the pin falls, and when each port takes
+its first transfer after release, is given in *Luino-FBA ports and
+registers*, section 8.
 
 Port budgets
 ============
@@ -552,22 +558,24 @@ only, because decap cells placed after routing can break spacing to the
 signal wires. Only static IR drop was analysed (section 2.5); dynamic drop
 was not, and the chip's grid and decap must cover it.
 
-Metal revision 1 (release 1.3)
-------------------------------
+Changes of release 1.4 for the chip
+-----------------------------------
 
-Release 1.3 is metal revision 1 of release 1.2, a change of function made
-in metal and vias from the spare cells of release 1.2's base layers. The
-chip sees the same outline, pins, pin order, supply straps and clock trees
-in both revisions, which the release run's frozen check is to confirm. The
-revisions differ in two registers. ID reads 32'h4C46_0100 in revision 0 and
-32'h4C46_0101 in revision 1, and STATUS[2] reads 0 in revision 0 and is the
-idle bit in revision 1.
+Release 1.4 is a new layout of changed RTL on the outline, pins, pin order
+and supply straps of release 1.2, so a top takes its views in place of
+1.2's. Its spare cells stand in the same clusters for metal-only ECOs. The
+changes seen by software and by the receiver are listed below
+(specification, section 1.2).
 
-ID[7:0] is the metal revision, so software reads ID to tell the two apart
-and must not wait for STATUS[2] on revision 0. In revision 1 STATUS[2] is 1
-while no frame is in flight and no DRAM write is outstanding (still to be
-issued or awaiting its B response), and an idle block with the core ready
-and the link up reads STATUS = 32'h7.
+* ID reads 32'h4C46_0200 (32'h4C46_0100 in release 1.2).
+* STATUS[2] is 1 while no frame is in flight and no DRAM write is
+  outstanding, and an idle block with the core ready and the link up reads
+  STATUS = 32'h7. STATUS[1] is 0 while noc_rst_n is low.
+* The PN headers follow the generators of GB 20600-2006, so a receiver
+  correlates against the standard's sequences.
+* The core uses MEM_BASE as it stood when the block was last idle, so a cfg
+  reset in traffic leaves the frames in flight in their windows.
+
 Software changes MEM_BASE only through the procedure below (*Luino-FBA
 ports and registers*, section 6.7).
 
@@ -582,16 +590,11 @@ interleaver's history lies under the old window. Where the two copies on
 the chip share one memory, their MEM_BASE values must stay at least
 256 MiB apart after the change as well (section 2.1).
 
-The change adds timed paths from the busy-flag registers of u_sched
-(core_clk) to the read-data register of u_csr (cfg_clk), of one core period
-(941 ps), so a pin-to-pin skew between core_clk and cfg_clk at the chip
-comes out of their slack as well (section 3.1). On the first build of revision 1
-(flow of commit 2194dce) these paths held +497.0 ps of setup at SS and
-+109.2 ps of hold at FF, and the busy flags' paths to the regional
-clock-gate enables lost 34.3 ps of setup (+690.2 ps) and gained 9.1 ps of
-hold (+55.7 ps). The used spares are marked in revision 1's spare list.
-Revision 1 has not had its release run yet, so its hand-off views are not
-released.
+The busy-flag registers of u_sched (core_clk) feed the read-data register
+of u_csr and the core's copy of the window base, and the MEM_BASE register
+(cfg_clk) feeds that copy, all timed paths of one core period (941 ps), so
+a pin-to-pin skew between core_clk and cfg_clk at the chip comes out of
+their slack as well (section 3.1).
 
 Open items
 ==========

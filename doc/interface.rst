@@ -17,7 +17,7 @@ Group                  Prefix    Clock      Kind
 =====================  ========  =========  ===========================================
 Codeword stream in     cw\_      core_clk   AXI4-Stream, 64-bit, pulled by request
 Symbol stream out      sym\_     core_clk   AXI4-Stream, 32-bit
-SFN ticks              sfn_tick  core_clk   one pulse per group
+SFN ticks              sfn_tick  core_clk   one bit per group
 Memory port            mem\_     noc_clk    AXI4 manager, 128-bit data, 32-bit address
 Registers              csr\_     cfg_clk    AXI4-Lite target, 32-bit data, 12-bit address
 Interrupt              csr_irq   cfg_clk    level
@@ -92,17 +92,22 @@ Beats
 
 The source presents exactly cw_req_beats beats, all with cw_tid =
 cw_req_tid. cw_tready is 0 while no request is open. A source may present the
-first beat of a channel before the request for it opens. The beat is then
-simply held, because AXI4-Stream does not allow it to be withdrawn, and it is
-accepted once a request for its channel opens. cw_tready is a register and
-rises for at most one cycle in three, so the block takes at most one beat
-every three cycles. cw_tvalid may drop between beats.
+first beat of a channel before the request for it opens, and must then hold
+it, because AXI4-Stream does not allow it to be withdrawn. The beat is
+accepted only if the request that opens next names its channel. Otherwise it
+is a wrong-TID beat as described below and stalls the stream until a core
+reset, so a source presents a beat early only for a channel that it knows
+comes next. cw_tready is a register and rises for at most one cycle in
+three, so the block takes at most one beat every three cycles. cw_tvalid may
+drop between beats.
 
 A beat whose cw_tid differs from cw_req_tid while a request is open is a
 source error. It is never accepted, and TID_ERRORS counts it once for as long
 as it stays presented. A new count follows when the presented TID becomes
-wrong again. The open request stays open, so a source that keeps a wrong
-beat presented stalls the stream, which is the source's fault.
+wrong again after a cycle with a matching TID or without cw_tvalid. A change
+from one wrong TID to another is not counted again. The open request stays
+open, so a source that keeps a wrong beat presented stalls the stream, which
+is the source's fault.
 
 cw_tlast is not used, because the codeword boundary follows from the beat
 count.
@@ -112,10 +117,10 @@ The stream and the resets
 
 core_rst_n also resets the codeword source. An open request is dropped by
 both sides, and the source restarts every channel at a codeword boundary.
-cw_req_valid and cw_tready are 0 from the reset until the core is ready
-again (STATUS bit 0), and the first request after a core reset is for the
-first due channel from channel 0 on. A cfg or noc reset alone does not touch
-the stream.
+cw_req_valid and cw_tready are 0 from core_clk edge 4 of the reset (section
+8.2) until the core is ready again (STATUS bit 0), and the first request after
+a core reset is for the first due channel from channel 0 on. A cfg or noc
+reset alone does not touch the stream.
 
 Symbol stream
 =============
@@ -136,30 +141,37 @@ sym_tuser     out  2      [0] header symbol, [1] first symbol of the frame
 
 A frame leaves as its header symbols (sym_tuser[0] = 1, the first of them
 with sym_tuser[1] = 1) followed by its 3,780 body symbols in output order,
-the last with sym_tlast = 1. Frames leave whole and in open order, and frames
-of different channels never interleave. The next frame's header follows the
-last body symbol without a gap when its frequency-interleaver bank is full.
-Back-pressure on sym_tready stops the output and, through the banks, the
-rest of the pipeline. No symbol is lost or repeated.
+the last with sym_tlast = 1. Header symbols carry I = Q = +8,192 or -8,192,
+the body's mean power, and the header-to-body power ratio of GB 20600-2006
+is set after the block. sym_tvalid stays 1 from a frame's first header
+symbol to its last body symbol. Frames leave whole and in open order, and
+frames of different channels never interleave. The next frame's header
+follows the last body symbol without a gap when its frequency-interleaver
+bank is full. Back-pressure on sym_tready stops the output and, through the
+banks, the rest of the pipeline. No symbol is lost or repeated.
 
-A core reset ends the frame in progress at once. sym_tvalid is 0 from the
-reset until a new frame is ready, and the next symbol is the first header
-symbol of a frame. A cfg reset alone does not touch the stream. After a noc
-reset alone the frames that had DRAM accesses open still leave, with correct
-framing, headers and TPS, but with undefined data labels.
+A core reset ends the frame in progress at core_clk edge 4 of the reset
+(section 8.2). sym_tvalid is 0 from that edge until a new frame is ready, and
+the next symbol is the first header symbol of a frame. A cfg reset alone does
+not touch the stream. After a noc reset alone the frames that had DRAM
+accesses open still leave, with correct framing, headers and TPS, but with
+undefined data labels. A later frame's delayed data label is undefined as
+well when its byte was to be written by one of those frames. This affects up
+to 170 frames of each channel at M = 240 and up to 510 at M = 720.
 
 SFN ticks
 =========
 
-sfn_tick[g] (8 bits, core_clk) is a one-cycle pulse per SFN group g. Each
-pulse gives one due frame to every channel with enable = 1 and sfn_group =
-g in its mode word. Ticks of several groups in one cycle are all counted. A
-channel's due count saturates at 3. Ticks count while CTRL.run is 0, and
-frames open only while it is 1. A tick in the same cycle as a mode write of
-the channel counts with the new enable and group when the write reaches the
-mode table in that cycle or earlier, and with the old ones otherwise, so
-the order is free for a tick within one cycle of the write's completion.
-The effect of a tick on all 128 channels is complete within 256 core cycles.
+sfn_tick[g] (8 bits, core_clk) is the tick of SFN group g. Every cycle in
+which it is 1 gives one due frame to every channel with enable = 1 and
+sfn_group = g in its mode word, so a bit held at 1 for two cycles gives two.
+Ticks of several groups in one cycle are all counted. A channel's due count
+saturates at 3. Ticks count while CTRL.run is 0, and frames open only while
+it is 1. A tick in the same cycle as a mode write of the channel counts with
+the new enable and group when the write reaches the mode table in that cycle
+or earlier, and with the old ones otherwise, so the order is free for a tick
+within one cycle of the write's completion. The effect of a tick on all 128
+channels is complete within 256 core cycles.
 
 Ticks are ignored while the core is in reset or clearing its tables.
 
@@ -208,10 +220,12 @@ Addresses and data
 
 Every access belongs to one channel's 2 MiB window at MEM_BASE[31:21] +
 channel x 2 MiB, and its address follows the ring plan of the specification
-(section 4). A burst never crosses a 4 KiB boundary and has at most 5 beats.
-Within a write beat, the bytes of the segment carry WSTRB = 1 and every other
-lane WSTRB = 0. Each label is one byte, with its constellation code in bits
-[7:6].
+(section 4). Every MEM_BASE value is allowed. Window addresses wrap at 4 GiB,
+so with MEM_BASE = 0xFFE0_0000 channel 0 takes the top 2 MiB and channel 1
+starts at address 0. A burst never crosses a 4 KiB boundary and has at most
+5 beats. Within a write beat, the bytes of the segment carry WSTRB = 1 and
+every other lane WSTRB = 0. Each label is one byte, with its constellation
+code in bits [7:6].
 
 Ordering
 --------
@@ -239,12 +253,11 @@ FIFOs are nearly full.
 Error responses
 ---------------
 
-An R beat with RRESP other than OKAY (SLVERR or DECERR) is counted in
+An R beat with RRESP other than OKAY, EXOKAY included, is counted in
 READ_ERRORS and its data is still written to the read transposer, so the
-frame leaves on time with whatever data came. A B with BRESP other than OKAY
-is counted in WRITE_ERRORS and the write is treated as done. Neither stops
-the block. Each counter change sets its IRQ_STATUS bit. EXOKAY is treated as
-OKAY.
+frame leaves on time with whatever data came. A B with BRESP other than
+OKAY, EXOKAY included, is counted in WRITE_ERRORS and the write is treated as
+done. Neither stops the block. Each counter change sets its IRQ_STATUS bit.
 
 The port and the resets
 -----------------------
@@ -252,18 +265,20 @@ The port and the resets
 The memory port and u_noc form one reset unit, described in the
 specification (section 6.4). Its behaviour at the port is as follows.
 
-A core reset alone stops new AW and AR. An AW or AR already valid on the
-port stays valid until accepted. The W bursts of every AW that is on the
-port or accepted are completed with WSTRB = 0 beats. mem_bready and
-mem_rready are held high and every outstanding B and R is accepted and
-dropped. The fabric therefore sees a complete and legal sequence, and no
-response of the old accesses reaches the new ones.
+A core reset alone stops new AW and AR from the noc_clk edge given in
+section 8.2. An AW or AR already valid on the port stays valid until
+accepted. The W bursts of every AW that is on the port or accepted are
+completed with WSTRB = 0 beats. mem_bready and mem_rready are held high and
+every outstanding B and R is accepted and dropped, and an error response
+among them is not counted. The fabric therefore sees a complete and legal
+sequence, and no response of the old accesses reaches the new ones.
 
 A noc reset alone resets the fabric too. Every mem\_ valid output and ready
-output is 0 while noc_rst_n is low and until the reset handshake has
-completed. Nothing from before the reset is completed, repeated or waited
-for. The first AW or AR after the reset belongs to a frame that started
-after the handshake or to the next segment of a frame in flight.
+output is 0 from noc_clk edge 3 of the reset (section 8.2) until the reset
+handshake has completed. Nothing from before the reset is completed,
+repeated or waited for. The first AW or AR after the reset belongs to a
+frame that started after the handshake or to the next segment of a frame in
+flight.
 
 A cfg reset alone does not touch the port.
 
@@ -313,11 +328,10 @@ values are 0 unless the table says otherwise.
 =======  ============  ======  =============================================================
 Offset   Name          Access  Fields
 =======  ============  ======  =============================================================
-0x000    ID            RO      32'h4C46_0101 (metal revision 1) or 32'h4C46_0100
-                               (revision 0), [7:0] metal revision
+0x000    ID            RO      32'h4C46_0200, [15:8] base-layer revision, [7:0] metal
+                               revision
 0x004    CTRL          RW      [0] run: frames open only while 1
-0x008    STATUS        RO      [0] core ready, [1] noc link up, [2] idle (revision 1 only,
-                               reads 0 in revision 0)
+0x008    STATUS        RO      [0] core ready, [1] noc link up, [2] idle
 0x00C    IRQ_STATUS    W1C     [0] read error, [1] write error, [2] frames lost,
                                [3] codeword TID error
 0x010    IRQ_ENABLE    RW      same bits as IRQ_STATUS
@@ -330,27 +344,36 @@ Offset   Name          Access  Fields
 0x030    MODE_CHANNEL  RW      [6:0] channel for MODE_CMD
 0x034    MODE_LO       RW      staged mode word bits [31:0]
 0x038    MODE_HI       RW      staged mode word bits [63:32]
-0x03C    MODE_CMD      WO      1: write the staged word to the mode table at MODE_CHANNEL,
-                               2: read the mode table at MODE_CHANNEL into MODE_LO and
-                               MODE_HI. Reads 0
+0x03C    MODE_CMD      WO      [1:0] 1: write the staged word to the mode table at
+                               MODE_CHANNEL, 2: read the mode table at MODE_CHANNEL into
+                               MODE_LO and MODE_HI, 0 and 3: nothing. [31:2] ignored,
+                               reads 0
 =======  ============  ======  =============================================================
 
 The five counters count from 0 after a core reset and wrap at 2^32. Their
 values are sampled copies at most two core cycles old. IRQ_STATUS bit i is
-set when the matching counter changes and is cleared by writing 1.
+set when the matching counter changes and is cleared by writing 1. The
+return to 0 at a core reset does not set it.
 
-ID[7:0] is the block's metal revision, 0x00 in revision 0 (release 1.2) and
-0x01 in revision 1 (release 1.3). The two revisions have the same base
-layers, ports and registers except ID and STATUS[2], so software reads ID
-to tell them apart. STATUS[2] is 1 while no frame is in flight and no DRAM
-write is outstanding. It is 0 from a frame's open to its last symbol on
-sym\_, and after that for as long as a write of the frame is still to be
-issued or awaits its B response.
+FRAMES_LOST counts a noc reset if, when the core side takes the fabric's
+reset request, a read is outstanding or a write is still to be issued or
+awaits its B response. A noc reset that meets a core reset or a reset
+handshake already running is not counted.
+
+ID[15:8] is the revision of the block's base layers and ID[7:0] its metal
+revision. Release 1.2 read 32'h4C46_0100, had no idle bit (STATUS[2] read
+0) and other PN generators (specification, section 10.1). STATUS[1] is 0
+while noc_rst_n is low, from the fourth core_clk edge after its fall at the
+latest, and until the reset handshake after its release has completed.
+STATUS[2] is 1 while no frame is in flight and no DRAM write is outstanding.
+It is 0 from a frame's open to its last symbol on sym\_, and after that for
+as long as a write of the frame is still to be issued or awaits its B
+response.
 With the core ready and the link up, an idle block therefore reads STATUS =
 32'h7. It does so at the first access after a core reset, with CTRL.run = 0
 once every frame has left and its writes have been answered, and at the end
-of a noc reset that found no frame in flight (32'h5 while its handshake
-runs). The specification (section 10.2) derives the bit from the busy flags.
+of a noc reset that found no frame in flight (32'h5 while noc_rst_n is low
+and while its handshake runs). The specification (section 10.2) derives the bit from the busy flags.
 
 Mode word
 ---------
@@ -382,12 +405,14 @@ new M's rings, which hold older contents until the delay line has filled.
 Mode command
 ------------
 
-A write of 1 or 2 to MODE_CMD starts an access to the mode table in the core
+Only MODE_CMD[1:0] is decoded, and bits [31:2] are ignored. A write with
+MODE_CMD[1:0] = 1 or 2 starts an access to the mode table in the core
 domain, and its B response is sent only after the access has completed
-there. MODE_CMD values other than 1 and 2, or a write with csr_wstrb[0] = 0,
-do nothing and answer OKAY. A mode command answers SLVERR when the core is
-not ready when it arrives or when a core reset begins while it waits. The
-mode table is cleared by the core reset in that case anyway.
+there. MODE_CMD[1:0] = 0 or 3, or a write with csr_wstrb[0] = 0, does
+nothing and answers OKAY. A mode command answers SLVERR when the core is
+not ready when it arrives or when a core reset begins while it waits
+(section 6.6). The mode table is cleared by the core reset in that case
+anyway.
 
 Where requests meet
 -------------------
@@ -424,27 +449,34 @@ The registers and the resets
 
 While the core is in reset, held by the reset unit, or clearing its tables,
 csr_awready, csr_wready and csr_arready stay 0. Accesses wait and none is
-refused. A MODE_CMD access that is already open when a core reset begins
-ends with SLVERR. After a core reset the mode table reads 0 for every channel,
-so every channel is disabled, and software writes the mode words again.
-FRAMES_SENT and the other counters restart at 0.
+refused. The readies fall at cfg_clk edge 3 of a core reset (section 8.2),
+so an access can still be accepted at cfg_clk edges 1 to 3. A MODE_CMD
+accepted up to edge 3 answers SLVERR unless its B response was raised at
+cfg_clk edge 2 or earlier. After a core reset the mode table reads
+0 for every channel, so every channel is disabled, and software writes the
+mode words again. FRAMES_SENT and the other counters restart at 0.
 
 A cfg reset alone returns every register of the cfg domain to its reset
 value (CTRL.run = 0, MEM_BASE = 0, IRQ_ENABLE = 0, IRQ_STATUS = 0,
 MODE_CHANNEL, MODE_LO and MODE_HI = 0) and ends any open access without a
 response. A mode command that has already reached the core completes there,
-and no command is created by the reset. csr\_ ready outputs are 0 while the
-reset is asserted and until a command cut off by it has finished in the
-core. CTRL.run = 0 stops further frame opens, and frames already open leave.
+and no command is created by the reset. A MODE_CMD 2 cut off in this way
+does not load MODE_LO and MODE_HI, which stay 0. csr\_ ready outputs are 0
+from cfg_clk edge 3 of the reset (section 8.2) until the reset is released
+and a command cut off by it has finished in the core. CTRL.run = 0 stops
+further frame opens, and frames already open leave.
 
-A noc reset alone does not touch the registers. STATUS bit 1 is 0 until the
-reset handshake has completed, and FRAMES_LOST counts the reset if DRAM
-accesses were open.
+A noc reset alone does not touch the registers. STATUS bit 1 is 0 while
+noc_rst_n is low and until the reset handshake has completed, and
+FRAMES_LOST counts the reset as section 6.2 gives.
 
 Changing MEM_BASE
 -----------------
 
-In metal revision 1 software changes MEM_BASE in four steps.
+The core uses MEM_BASE as it stood when the block was last idle (STATUS[2] =
+1), so a write made while frames are in flight takes effect when the block
+is next idle, and no frame uses two windows. Software changes MEM_BASE in
+four steps.
 
 1. Write CTRL.run = 0 and wait for its write response.
 2. Read STATUS until bit 2 is 1.
@@ -460,11 +492,6 @@ the fifth core edge from the one at which CTRL.run fell, one core cycle
 after the last frame that run could still start has raised them. The
 specification (section 10.3) gives the cycles.
 
-Revision 0 has no idle bit and its STATUS[2] reads 0, so a driver must read
-ID[7:0] before it waits for the bit. On revision 0 software must wait,
-without a sign from the block, until every frame has left and every write
-has been answered.
-
 The interleaver's history lies under the old window. Frames that open
 under the new window leave with correct framing, headers and TPS, but a
 delayed data label whose stream position was written before the change is
@@ -475,10 +502,10 @@ opens. For channel c and frame number f its address is MEM_BASE plus
 c x 2 MiB plus ((72 x (f mod S_1) - M) mod (72 x S_1)), with bits [3:0]
 cleared, where S_1 is 8 at M = 240 and 16 at M = 720.
 
-A cfg reset returns MEM_BASE to 0 at once, also while frames are in flight,
-and the banks allocated and the write segments started after it use the
-windows from address 0. After a cfg reset in traffic software waits for
-STATUS[2] = 1 before it writes MEM_BASE again.
+A cfg reset returns the register MEM_BASE to 0, but the frames in flight
+keep their windows and leave with their data, because the core takes the
+register only once the block is idle. CTRL.run is 0 after the reset, so
+software writes MEM_BASE again before it sets CTRL.run.
 
 Interrupt
 =========
@@ -510,9 +537,38 @@ mem\_       AW and AR stop, open W       all valid and ready outputs   no effect
             bursts finished with         0 until the handshake ends,
             WSTRB = 0, B and R sunk      nothing completed
 csr\_       ready outputs 0 until core   no effect (STATUS[1] = 0      registers to reset values,
-            ready, open MODE_CMD ends    until the handshake ends)     ready outputs 0, open
-            with SLVERR                                                access ends unanswered
+            ready, open MODE_CMD ends    while low and until the       ready outputs 0, open
+            with SLVERR                  handshake ends)               access ends unanswered
 ==========  ===========================  ============================  ==========================
+
+Reset assertion
+---------------
+
+Each reset pin passes a two-flop synchronizer on its own clock, so the ports
+keep working for a few edges after the pin falls. Edge 1 of a reset is the
+first rising edge of its own clock that takes the pin low, and the cfg_clk
+edges of a core reset are counted from core_clk edge 1 on. The table below
+gives the edge at which each port group takes the state in its last column.
+Up to and including that edge the port works as usual, so a transfer can
+still be accepted there.
+
+==========  ========  ======================  ============================================
+Reset       Port      Edge                    State from that edge
+==========  ========  ======================  ============================================
+core_rst_n  cw\_      core_clk 4              cw_req_valid and cw_tready 0
+core_rst_n  sym\_     core_clk 4              sym_tvalid 0
+core_rst_n  sfn_tick  core_clk 4              due counts cleared, every channel disabled
+core_rst_n  csr\_     cfg_clk 3               csr_awready, csr_wready and csr_arready 0
+core_rst_n  mem\_     noc_clk 3 after         no new AW or AR, the drain of section 5.4
+                      core_clk 3              follows
+noc_rst_n   mem\_     noc_clk 3               every valid and ready output 0
+cfg_rst_n   csr\_     cfg_clk 3               every valid and ready output and csr_irq 0
+==========  ========  ======================  ============================================
+
+A core reset reaches the noc half through a synchronizer, which can take it
+one noc_clk edge later than the table gives. Between the fall and these
+edges the outputs can still change, so an AW or AR can rise on mem\_ after
+noc_rst_n has fallen and be withdrawn at noc_clk edge 3.
 
 Minimum lengths and the first access
 ------------------------------------

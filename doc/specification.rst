@@ -50,7 +50,8 @@ Place 02 on. At freeze the bench's twelve runs reach 99.1% of the lines and
 98.8% of the branches (``signoff run --only coverage`` on commit 085be34,
 whose RTL is the same), and CI holds both at 90% or more from then on. A
 later RTL change needs a reason from a report, a review or a failing test,
-and its commit names that reason.
+and its commit names that reason. Release 1.4 changes the RTL at commit
+10ff345 for the reasons given in section *Release 1.4*.
 
 Release 1.0 is the routed block of the fourth full run, Full 04 (flow of
 commit c975e47 on this RTL). Its ``make signoff`` gave SIGNOFF PASS in both
@@ -139,64 +140,51 @@ slew at most 74.2 ps. The project's run record of Full 07 gives its
 figures, and commit 25c6ff8 rebuilds it with the project checks as run on
 it.
 
-Release 1.3 (metal revision 1)
-------------------------------
+Release 1.4
+-----------
 
-Release 1.3 is metal revision 1 of release 1.2. It keeps the base layers of
-release 1.2 (commit 27ca511, the routed block of Full 07), with every cell
-in its place and with its master, and changes only metal and vias, taking
-its new gates from the spare cells. The change of function adds the idle
-bit STATUS[2] and sets ID[7:0], the metal revision, to 0x01 (section 10).
-The frozen RTL, testbench and model stay as they are, so that release 1.2
-still rebuilds from them. The changes to all three are kept as patches,
-which ``make metal1-sources`` applies to a copy in the build folder. The
-changed block is the flow variant ``metal1``, and its own sign-off
-configuration, ``luino_fba-metal1``, includes the same locked limits.
+Release 1.4 is a new layout of changed RTL (commit 10ff345), run from
+synthesis with the outline, pins, floorplan and limits of release 1.2. The
+RTL carries the idle bit STATUS[2] (section 10), which was first planned as
+metal revision 1 of release 1.2 (release 1.3, whose build on Full 07 was
+never signed off), and mends five faults of release 1.2.
 
-The targets below are the project's own and hold beside every limit and
-every target of release 1.2. The three broken copies of the new logic are
-the idle bit without frame_busy, the idle bit without memwr_busy, and ID[7:0]
-left at 0x00.
+* The PN headers use the generators of GB 20600-2006 (section 5.7).
+* A stored start state that is 0 at the header's width is replaced by all
+  ones, so that no header is constant (section 5.7).
+* The core uses MEM_BASE only as it stood when the block was last idle, so
+  a cfg reset in traffic moves no access of a frame in flight (section
+  10.3).
+* STATUS[1] is 0 while noc_rst_n is low, not only during the reset
+  handshake (section 10.2).
+* The setup and hold checks of the typical-only SRAM views grow by 10% in
+  both modes (section 8.4).
+
+ID reads 32'h4C46_0200. The targets below are the project's own and hold
+beside every limit and every target of release 1.2.
 
 ==============================  =========================  ==============================
-Figure                          Release 1.2 (Full 07)      Release 1.3 target
+Figure                          Release 1.2 (Full 07)      Release 1.4 target
 ==============================  =========================  ==============================
-Function                        STATUS[1:0], ID            STATUS[2] idle and ID
-                                32'h4C46_0100              32'h4C46_0101 as section 10
-                                                           specifies, the bench passing
-                                                           with the new tests, the three
-                                                           broken copies caught
-Base layers, ports, pins, pin   release 1.2                unchanged: ``[frozen]``
-order, outline, clock trees                                passes, and the rebuilt base
-                                                           matches Full 07's digest
-Cells added, removed, moved,    none                       0 each (the figures of
-resized                                                    ``frozen``)
-Layers changed                  none                       metal and vias only, with the
-                                                           aim of none above M5
-Netlist against the RTL         proved                     ``equiv`` against the patched
-                                                           RTL synthesised afresh, and
-                                                           ``rtl``, both passing
+Function                        ID 32'h4C46_0100,          the five mends and STATUS[2]
+                                STATUS[1:0]                as specified, ID 32'h4C46_0200,
+                                                           the bench passing with a test
+                                                           of each, each broken copy
+                                                           caught
+SRAM setup and hold checks      library value              library value x 1.10 in both
+                                                           modes (``make
+                                                           check-sram-margin``)
 Setup and hold WNS, both        no violation, hold at FF   no violation, hold at FF at
-modes, SS, TT, FF               +14.9 ps                   least +10 ps in each mode
-Spares                          1,323 unused               the used ones listed by
-                                                           instance and kind, the rest
-                                                           untouched
-Every other figure of release   Full 07                    the same within the run
-1.2 (clock, power, IR drop,                                record's tolerance
-SLVT, DRC, LVS, scan flush,
-gate simulation)
+modes, SS, TT, FF               +14.9 ps                   least +10 ps in each mode,
+                                                           with the SRAM margin
+Every other figure of release   Full 07                    the targets of release 1.2
+1.2
 ==============================  =========================  ==============================
 
-Metal revision 1 has not been released yet. Its first build on Full 07's
-database (run record Metal 01, flow of commit 2194dce) used six spares,
-routed 16 nets on M2 to M5 and passed ``frozen`` with no cell added,
-removed, moved or resized and nothing above M5 changed. Its sign-off failed
-only ``routing``, on one corner-to-corner gap of 18 by 20 nm on M3 that the
-routing step's corner measure had counted as clean. The measure now counts
-it, and sign-off's routing check passes on a database of the fixed flow. A clean rebuild of
-the base through its ECO stage reproduced Full 07's final DEF (run record
-Rebuild 01). The release run, and one ``make signoff`` of the final commit
-through both blocks, are still to be made.
+The broken copies are the RTL without each of the four functional mends,
+the idle bit without frame_busy, the idle bit without memwr_busy, and ID
+left at release 1.2's value. The scripts of metal revision 1 (``eco/``,
+outside the build) run at commit 6da088e.
 
 Units and pipeline
 ==================
@@ -314,13 +302,13 @@ frame (3,744 = 52 x 72), and branch b delays its own stream by b x M
 positions. Frame f therefore reads stream positions 72f - bM to
 72f - bM + 71 of branch b. Branch 0 is not stored.
 
-Each channel owns a 2 MiB window at MEM_BASE + channel x 2 MiB (MEM_BASE
-bits [20:0] are ignored). Branch b owns a ring of S_b slots of 72 bytes,
-where S_b is the smallest power of two not below ceil(bM / 72) + 2. The
-rings of one M are packed in branch order from offset 0, so ring b starts at
-the sum of 72 x S_b' over b' < b. No per-branch pointer is stored, because
-every address follows from the channel's frame counter. The ring sizes are
-summarized below.
+Each channel owns a 2 MiB window at MEM_BASE + channel x 2 MiB modulo 4 GiB
+(MEM_BASE bits [20:0] are ignored), so any MEM_BASE is allowed. Branch b
+owns a ring of S_b slots of 72 bytes, where S_b is the smallest power of two
+not below ceil(bM / 72) + 2. The rings of one M are packed in branch order
+from offset 0, so ring b starts at the sum of 72 x S_b' over b' < b. No
+per-branch pointer is stored, because every address follows from the
+channel's frame counter. The ring sizes are summarized below.
 
 =====  =======  ========  ======================================  ============
 M      S_1      S_51      Slot counts (branches)                  Ring bytes
@@ -366,9 +354,9 @@ last-half valid flag, the channel, branch, slot keys and M. The entry is
 released by the beat with RLAST. All writes use AWID 0, so B responses
 return in order, and the write tracking holds each AW until its B.
 
-The table size is the parameter ``BURST_ENTRIES`` (default 64, legal 56 to
+The table size is the parameter ``BURST_ENTRIES`` (default 56, legal 56 to
 104). Below 56 entries a frame needs a second round trip, which costs the
-throughput. The first synthesis set it to 56, the setting nearest the cell
+throughput. The delivered block uses 56, the setting nearest the cell
 estimate.
 
 Ordering rules
@@ -559,24 +547,31 @@ The header is a PN sequence of 420, 595 or 945 symbols, generated by a
 Fibonacci LFSR. The state is s[n-1:0], the output bit is s[0], and the next
 state is {new, s[n-1:1]}. The generators are listed below.
 
-======  ======  =========================  ==========================  ============
-Header  Length  Polynomial                 New bit                     Start state
-======  ======  =========================  ==========================  ============
-PN420   420     x^8 + x^4 + x^3 + x^2 + 1  s[0]^s[2]^s[3]^s[4]         stored
-PN595   595     x^10 + x^3 + 1             s[0]^s[3]                   10'h3FF
-PN945   945     x^9 + x^4 + 1              s[0]^s[4]                   stored
-======  ======  =========================  ==========================  ============
+======  ======  ==============================  ====================  ============
+Header  Length  Generator                       New bit               Start state
+======  ======  ==============================  ====================  ============
+PN420   420     G255 = 1 + x + x^5 + x^6 + x^8  s[0]^s[2]^s[3]^s[7]   stored
+PN595   595     G1023 = 1 + x^3 + x^10          s[0]^s[7]             10'h3FF
+PN945   945     G511 = 1 + x^2 + x^7 + x^8      s[0]^s[1]^s[2]^s[7]   stored
+                + x^9
+======  ======  ==============================  ====================  ============
 
 Header symbol j is the output bit after j shifts from the frame's start
-state. Bit 0 gives I = Q = +8,192, bit 1 gives I = Q = -8,192. PN420 and
-PN945 start from the channel's stored start state (its low 8 or 9 bits), and
-after every frame with pn_rotate = 1 the stored state advances by one shift of
+state, so the chips a[n] of every header obey a[n] = a[n-1] ^ a[n-5] ^
+a[n-6] ^ a[n-8] (PN420), a[n-3] ^ a[n-10] (PN595) and a[n-2] ^ a[n-7] ^
+a[n-8] ^ a[n-9] (PN945). Bit 0 gives I = Q = +8,192, bit 1 gives I = Q =
+-8,192, the body's mean power. GB 20600-2006 sends PN420 and PN945 headers
+at twice the body's mean power, and the header-to-body power ratio is set
+after the block. PN420 and PN945
+start from the channel's stored start state (its low 8 or 9 bits), and after
+every frame with pn_rotate = 1 the stored state advances by one shift of
 that generator. Only the generator's low bits take the shift, and the
 stored bits above them keep their value. PN595 always starts at all ones and
 never changes the stored state. When hdr changes, the start state is the
-stored value taken at the new width. The sequence lengths and generators
-follow GB 20600-2006. The start states and the rotation are the block's own
-rule.
+stored value taken at the new width, and a value of 0 at that width is
+replaced by all ones (8'hFF or 9'h1FF), from which the rotation then
+advances. The sequence lengths and generators follow GB 20600-2006. The
+start states and the rotation are the block's own rule.
 
 Frame numbers and mode changes
 ------------------------------
@@ -594,13 +589,13 @@ pn_rotate, tps_info and enable take effect at the next frame open.
 Scheduling
 ----------
 
-A pulse on sfn_tick[g] gives one due frame to every channel with enable = 1
-and sfn_group = g. The due counter of a channel has 2 bits and saturates at
-3, and ticks of several groups in one cycle are all counted. Frames open in
-round-robin order of channel number, starting after the last opened channel
-(channel 0 first after a core reset), and only while CTRL.run is 1. A
-channel is skipped while its previous frame has not written its state back.
-A channel whose enable reads 0 at the open loses its due frames.
+Every cycle with sfn_tick[g] = 1 gives one due frame to every channel with
+enable = 1 and sfn_group = g. The due counter of a channel has 2 bits and
+saturates at 3, and ticks of several groups in one cycle are all counted.
+Frames open in round-robin order of channel number, starting after the last
+opened channel (channel 0 first after a core reset), and only while CTRL.run
+is 1. A channel is skipped while its previous frame has not written its
+state back. A channel whose enable reads 0 at the open loses its due frames.
 
 Clocks, modes and resets
 ========================
@@ -621,8 +616,8 @@ scan_clk    10 ns      tester                           shift mode only
 
 Signals between cfg_clk and core_clk cross without synchronizers. A cfg
 signal is sampled by core_clk on one of two core edges, and a core signal is
-held for two core cycles to be seen by cfg_clk. The busy flags that metal
-revision 1 reads as STATUS[2] are not held, and csr_rdata takes them as
+held for two core cycles to be seen by cfg_clk. The busy flags that STATUS[2]
+reads are not held, and csr_rdata takes them as
 they stand after the core edge before its own (section 10.3). Every
 crossing to or from noc_clk passes a two-flop synchronizer, as a Gray
 pointer or a level.
@@ -670,9 +665,11 @@ alone, in any order and overlapping in any way. Each is synchronized by a
 two-flop synchronizer for both assertion and release, and the synchronized
 reset reaches every register as an ordinary timed path, because an
 asynchronous assertion into synchronous-reset logic could clear some bits of
-a register and not others. While a domain is in reset, or held by the reset
-unit, no port of that domain or behind it accepts a transfer. At power-up all
-three resets are asserted together for at least their minimum lengths.
+a register and not others. The ports therefore take their reset state a few
+edges after a pin falls (*Luino-FBA ports and registers*, section 8.2). While
+a domain is in reset, or held by the reset unit, no port of that domain or
+behind it accepts a transfer. At power-up all three resets are asserted
+together for at least their minimum lengths.
 
 The minimum lengths are listed below. A shorter pulse is not supported.
 
@@ -709,7 +706,10 @@ A noc reset alone is shared with the fabric, which forgets every transaction.
 Nothing is completed or sunk. The counts and tables on both sides are
 cleared, the core side raises tint_flush to u_read and u_write while this
 happens, and FRAMES_LOST counts the event when DRAM accesses were open. The
-frames in flight still leave, with undefined data labels.
+frames in flight still leave, and those that had DRAM accesses open carry
+undefined data labels. A later frame's delayed data label is undefined as
+well when its byte was to be written by one of those frames, which affects
+up to 170 frames of each channel at M = 240 and up to 510 at M = 720.
 
 Reset unit
 ----------
@@ -890,7 +890,10 @@ waiting. 128 channels at 7.56 Msym/s need 0.911 symbols per cycle at
 1.0625 GHz, so 0.993 leaves 9% headroom. The header and body follow each
 other without a gap, stage 4 takes 1,894 cycles of a 4,200-cycle slot, and
 stage 1 at most 1,060, so the memory read is the only stage that can hold
-the rate, and section 4.5 bounds it.
+the rate, and section 4.5 bounds it. The rate is therefore an average over
+a run of frames of all channels, as that bound is. A frame itself leaves
+without a gap, so a single window of 1,000 cycles can fall short only where
+it holds a gap between two frames.
 
 Port paths
 ----------
@@ -919,11 +922,16 @@ one capture cycle. The first placement shows 553 ps on the worst crossing.
 SRAM paths
 ----------
 
-A macro's clock-to-output is 218 ps in the typical view, 240 ps with the
-10% derate on typical-only views, which leaves about 650 ps to the capture
-register. Every macro output is therefore registered before heavy logic. The
-macro hold is about 55 ps with the derate, and it is bought with about three
-delay cells an input, since the macro clocks stand at most about 15 ps early.
+The SRAM views are typical only, so both mode constraints give the macros'
+arcs a 10% derate (twice the cells' 5%) and grow their setup and hold checks
+by 10% (``set_timing_derate -cell_check 1.10``, early for hold and late for
+setup). A macro's clock-to-output is 218 ps in the typical view, 240 ps with
+the derate, which leaves about 650 ps to the capture register. Every macro
+output is therefore registered before heavy logic. The macro hold is 50 ps
+in the view and 55 ps with the margin, and it is bought with about three
+delay cells an input, since the macro clocks stand at most about 15 ps
+early. ``make check-sram-margin`` shows the margin in the checks of both
+modes.
 
 Clock insertion and skew
 ------------------------
@@ -1121,26 +1129,18 @@ The trunk runs on M5 and M6 with a non-default rule, and the clock cells are
 SLVT. The cfg_clk tree is balanced to the mean core_clk arrival, because
 paths between the two are timed.
 
-Metal revisions
-===============
+Status and window base
+======================
 
 Revisions
 ---------
 
-Both metal revisions have the base layers of release 1.2. Revision 0 is
-release 1.2 as routed, and revision 1 (release 1.3) adds the idle bit
-STATUS[2] to it in metal. ID[7:0] holds the metal revision, so software
-tells the two apart by reading ID. The registers that differ are listed
-below, and every other register behaves the same in both revisions
-(*Luino-FBA ports and registers*, section 6.2).
-
-======  ======  ============================  ============================
-Offset  Name    Revision 0 (release 1.2)      Revision 1 (release 1.3)
-======  ======  ============================  ============================
-0x000   ID      32'h4C46_0100                 32'h4C46_0101
-0x008   STATUS  [0] core ready, [1] noc link  [0] core ready, [1] noc link
-                up, [2] reads 0               up, [2] idle
-======  ======  ============================  ============================
+ID[15:8] is the revision of the block's base layers and ID[7:0] its metal
+revision. Release 1.4 reads 32'h4C46_0200. Release 1.2 read 32'h4C46_0100,
+had no idle bit (STATUS[2] read 0), used other PN generators and took
+MEM_BASE live, so a driver that must serve both reads ID before it waits
+for STATUS[2]. Metal revision 1 of release 1.2 (32'h4C46_0101) was not
+released.
 
 Idle status
 -----------
@@ -1200,13 +1200,17 @@ A frame between its open and its last         32'h3     frame_busy
 symbol
 Writes awaiting B after the last symbol of    32'h3     memwr_busy (writes_outstanding)
 the last frame
-Noc reset with no frame in flight, handshake  32'h5     link down, flags untouched
-running
+noc_rst_n low or its handshake running, no    32'h5     link down, flags untouched
+frame in flight
 End of that noc reset                         32'h7     link up again
 ============================================  ========  ======================================
 
-A noc reset alone raises tint_flush and not core_hold, so the scheduler
-keeps running and its flags keep their meaning. Frames in flight at a noc
+STATUS[1] is link_up of the reset unit's core half, gated with noc_rst_n
+taken into core_clk through its own two-flop synchronizer (u_clocks). The
+two-cycle status copy holds 0 from the fourth core edge after the pin falls
+at the latest, until the handshake after the release ends. A noc
+reset alone raises tint_flush and not core_hold, so the scheduler keeps
+running and its flags keep their meaning. Frames in flight at a noc
 reset still leave, and bit 2 rises once the last of them has left and its
 writes have been answered. A cfg reset alone leaves the flags alone. Bit 2
 is known after every reset, because the flags are reset with the core and
@@ -1215,10 +1219,14 @@ the read data register takes a value only for an accepted read.
 Changing MEM_BASE
 -----------------
 
-The read side takes a frame's window at bank allocation, and the write side
-at the start of each write segment. MEM_BASE must therefore change only
-while no frame is in flight and no write is outstanding, which STATUS[2] =
-1 shows. Software changes it in four steps.
+The core keeps its own copy of the window base, MEM_BASE[31:21], in
+u_csr's core half. The copy takes the register's value at every core edge
+at which idle is 1 and holds it otherwise. Every access of a frame, the
+read side's at bank allocation and the write side's at the start of each
+write segment, therefore uses the base that stood when the block was last
+idle before the frame opened, and no frame uses two windows. A MEM_BASE
+write made while frames are in flight takes effect when the block is next
+idle. Software changes MEM_BASE in four steps.
 
 1. Write CTRL.run = 0 and wait for its write response.
 2. Read STATUS until bit 2 is 1.
@@ -1292,12 +1300,8 @@ for channel c and frame number f the AR's address is MEM_BASE + c x 2 MiB +
 is 8 at M = 240 and 16 at M = 720. At M = 240 and f mod 8 = 0 that is
 MEM_BASE + c x 2 MiB + 0x150.
 
-Revision 0 has no idle bit, and its STATUS[2] reads 0, so a driver must
-read ID[7:0] before it waits for the bit. On revision 0 software clears
-CTRL.run and must wait, without a sign from the block, until every frame
-has left and every write has been answered.
-
-A cfg reset returns MEM_BASE to 0 at once, also while frames are in flight,
-and the banks allocated and the write segments started after it use the
-windows from address 0. After a cfg reset in traffic software waits for
-STATUS[2] = 1 before it writes MEM_BASE again (CTRL.run is already 0).
+A cfg reset returns the register to 0 at once, but the frames in flight
+keep their windows and data, because the core's copy holds while they are
+in flight. CTRL.run is 0 after the reset, so no frame opens, and once the
+last frame has left the copy takes the register's value. Software writes
+MEM_BASE again before it sets CTRL.run.

@@ -94,6 +94,11 @@ Release 1.1 was the routed block of Full 05 (flow of commit c2dfee8); a
 checkout of commit 1cea864 rebuilds it. Release 1.0 was Full 04; a checkout
 of commit 723ec57 rebuilds it.
 
+The block is delivered with 56 burst-table entries (`BURST_ENTRIES`), which
+hide about 4.2 us of fabric read latency at full rate, averaged over frames of
+all channels, and 3.9 us at the worst burst count (specification, section
+4.5).
+
 The table gives every target with release 1.1's and release 1.2's figures.
 The rows up to the release-1.1 block are the specification's limits; the
 release-1.1 and release-1.2 rows are the project's own targets for those
