@@ -27,52 +27,33 @@ is [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.3 (metal revision 1 of release 1.2), in progress.** The change
-adds the idle bit STATUS[2] = !(frame_busy | memwr_busy) and sets ID[7:0],
-the metal revision, to 0x01 (specification, section 10), made in metal only
-from six of release 1.2's spare cells. The frozen RTL, bench and model stay
-release 1.2's; the changes to them are patches in `eco/` that `make
-metal1-sources` applies to a copy in `build/metal1/src`. `make metal1`
-rebuilds release 1.2's database (base variant, always at 12 threads),
-checks its final DEF against Full 07's digest (`make base-digest`), applies
-the change list `eco/metal1.eco` to a copy, routes only the 16 changed nets
-on M2 to M5 with every other wire held, and writes the variant `metal1`;
-`make signoff` signs off both blocks, each with its own configuration
-(`signoff/luino_fba.toml`, `signoff/luino_fba_metal1.toml`).
+**Release 1.4 (a new layout of changed RTL), in progress.** The RTL of
+commit 10ff345 mends five faults of release 1.2 and takes in the idle bit
+STATUS[2] (specification, section 1.2):
 
-- A clean rebuild through the base's ECO stage reproduced Full 07's final
-  DEF (SHA-1 1ba468ba..., 1,696,919 lines) and every stage digest
-  ([record](runs/metal1_base_rebuild.rst)).
-- The changed block, built on Full 07's database by the flow of commit
-  2194dce ([record](runs/metal1_eco_01.rst)), is not signed off yet:
-  `signoff run signoff/luino_fba_metal1.toml --record` failed only
-  `routing`, on one corner-to-corner gap on M3 between a rerouted tie net
-  and a held net (18 by 20 nm, rule 20 nm). Every other check passed,
-  among them `frozen` (no cell added, removed, moved or resized; base
-  layers, ports, pins, pin order, outline and clock trees unchanged;
-  nothing above M5 changed; 16 nets rerouted), `equiv` against the patched
-  RTL synthesised afresh, `rtl`, `bench`, `gatesim` (24 of 24),
-  `mutants`, `coverage`, `slack` in both modes and corners, `drc` on the
-  sampled windows, `lvs`, `ir` and `faults` (the three broken copies
-  caught). The routing step's corner measure counted that gap as clean and
-  now counts it (commit afeefcd); on a database of the fixed flow,
-  `signoff run --only routing` passes (6 of 6), and the rest of sign-off
-  has not been run on it yet. The
-  run's figures were not recorded in `runs/signoff.csv`.
-- The project checks on that database pass: clock report (core_clk
-  insertion 318.2 ps at SS, skew 55.9 ps, gate spread 10.4 ps, gated
-  share 88.7%, the same as release 1.2), spare check with the six used
-  spares named, utilization, SLVT share 21.8%, hold census (2,382), reset
-  simulation 18 of 18, scan flush 16 of 16, and the read-back of its
-  hand-off views (`build/handoff/metal1`).
-- Not yet done: the sign-off of the changed block with the fixed corner
-  measure, one `make signoff` of the final commit from an empty build
-  folder through both blocks' sign-off, the power split of the changed
-  block, its recorded figures and its release run.
+- the PN headers use the GB 20600-2006 generators (G255, G1023, G511);
+- a stored header start state that is 0 at the header's width is replaced
+  by all ones, so that no header is constant;
+- the core uses MEM_BASE as it stood when the block was last idle, so a cfg
+  reset in traffic moves no DRAM access of a frame in flight;
+- STATUS[1] is 0 while noc_rst_n is low;
+- both modes' constraints grow the typical-only SRAM views' setup and hold
+  checks by 10%.
 
-The picture of the changed block marks the used spares and the ECO's nets:
+ID reads 32'h4C46_0200. `tb/` stays release 1.2's locked testbench; the
+block's bench is that testbench with the patches in `tb_changes/`, which
+`make sources` applies to a copy in `build/src`, and each new test is
+shown failing on the RTL without its mend by a broken copy of the
+sign-off configuration (`signoff/luino_fba_faults.toml`). The layout run
+of this RTL (Full 08) has not finished, so release 1.4 is not signed off,
+and release 1.2 below stays the release.
 
-![Metal revision 1](runs/luino_fba_metal1_layout.png)
+Metal revision 1 of release 1.2 (release 1.3: STATUS[2] and ID made from
+spare cells in metal only) was built on Full 07's database but never
+signed off: its sign-off failed only `routing` on one M3 corner gap, which
+its flow then avoided ([record](runs/metal1_eco_01.rst)). Its function is
+part of release 1.4's RTL. Its patches and scripts stay in `eco/`, outside
+the build and CI, and run at commit 6da088e.
 
 **Release 1.2, signed off.** The seventh full `make signoff` (Full 07) ran
 from synthesis to the project's checks in a fresh clone of commit f9c402a
@@ -175,10 +156,9 @@ Open, and weak points found on the way:
   list left out the tie cells (fixed in commit 25c6ff8), and its scan flush
   and view read-back were stopped to free the machine. They were run again
   from commit 25c6ff8 on the same database (the last rows of the table).
-- Metal revision 1: the items named under Status, and the routing step's
-  corner measure, which is stricter than the kit's deck (19 or 20 misses in
-  the first round against the deck's four, so it keeps the new wires
-  further from some held shapes than needed).
+- Release 1.4: the layout of the changed RTL and its sign-off (Status).
+- Release 1.2's hold at FF (+14.9 ps) was read without the SRAM check
+  margin; with the margin its worst SRAM input would read about +9.9 ps.
 - DRC was judged on the windows that signoff samples (74 of 368); other
   windows were not run.
 - The SRAM timing views are typical only, so paths through the macros and
@@ -246,7 +226,7 @@ threads from an empty build folder on a machine shared with other runs
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make model` | the two Murphi models (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | flow stages, a database saved after each |
-| `make signoff` | every stage to GDS, the ECO, then for release 1.2 and for metal revision 1 side by side (half the cores each): the hand-off views (`build/handoff/`, `build/handoff/metal1/`), `signoff run` and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | every stage to GDS, the ECO, the hand-off views (`build/handoff/`), `signoff run` and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for each mode and for the models, pin placement and the spare-cell list in `build/handoff/` |
 | `make grt` | the flow to global route, where clock-step changes are judged before a detailed route |
 | `make check-clocks` | the clock report: insertion, skew, gate spread, gated share, enables, and slew at every clock-tree pin (at most 100 ps), one session a mode and corner |
@@ -257,15 +237,12 @@ threads from an empty build folder on a machine shared with other runs
 | `make tests-owed` | RTL-only checks with bound checkers and a skewing synchronizer model (`make tests-owed-selftest` shows them failing) |
 | `make eco` | the scripted ECO on the routed database, part of `make signoff`: on the routed parasitics, with both modes merged, it repairs hold below `ECO_HOLD_TARGET` (15 ps), slew and far clock sinks, and leaves the database as it is when nothing is below the target |
 | `make check-spares` | the spare-cell check: every spare present, tied, unresized and unmoved since legalization, and every flop within 25 um of a spare of each kind (`SPARE_DB`, `SPARE_REFERENCE`) |
-| `make layout-picture` | the picture above, `runs/luino_fba_layout.png`, from `PICTURE_DB`; with `FLOW_VARIANT=metal1`, `runs/luino_fba_metal1_layout.png` with the used spares and the ECO's nets |
-| `make metal1` | release 1.2's database, its digest against Full 07's (`make base-digest`), then metal revision 1: the patched sources, the ECO on a copy (`eco/metal1.eco`), the patched RTL synthesised afresh, and the new paths' timing (`make metal1-paths`) |
-| `make metal1-sources` | applies `eco/*.patch` to a copy of the RTL, bench and model in `build/metal1/src` and writes the changed block's design description |
+| `make layout-picture` | the picture above, `runs/luino_fba_layout.png`, from `PICTURE_DB` |
+| `make sources` | applies `tb_changes/*.patch` to a copy of the RTL, bench and model in `build/src` and writes the design description that sign-off uses |
 | `make layout-image` | the routed metal picture in `runs/` from the GDS |
 
 Set `NUM_CORES` (default 8) to pin the thread count of the checks; the base
-variant's flow always runs at 12 threads, and the ECO's routing at 4, so
-that they repeat. The project checks take `FLOW_VARIANT=metal1` for the
-changed block. `build/` holds every
+variant's flow always runs at 12 threads, so that it repeats. `build/` holds every
 result; it may be a link to a cache folder. A stage is redone when the
 content of its inputs changes, so a fresh checkout reuses a kept build
 folder.
@@ -275,13 +252,14 @@ folder.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, SRAMs, clock gates and synchronizers behind wrappers |
-| `tb/` | the top-level bench, unit benches (`tb/unit/`), macro models (`tb/models/`), the reset simulation bench (`tb/reset/`) |
+| `tb/` | release 1.2's locked testbench: the top-level bench, unit benches (`tb/unit/`), macro models (`tb/models/`), the reset simulation bench (`tb/reset/`) |
 | `model/` | the Python reference model, its vector generator and self-checks, and the Murphi models |
 | `tests/cases/` | generated vectors (with their generator) and the checks' bad inputs |
 | `flow/` | flow settings, Tcl and Python stage scripts, constraints by mode |
 | `scripts/` | the project's own checks: reset simulation, scan flush, clock report, power split, hold census, spare cells, SLVT share, utilization, view read-back |
-| `signoff/` | the sign-off configurations of release 1.2 and of metal revision 1, what they share, the specification's limits and the pending list |
-| `eco/` | metal revision 1: the patches to the RTL, bench and model, the change list, the ECO's scripts and release 1.2's DEF digest |
+| `signoff/` | the block's sign-off configuration with its broken copies, what it shares with metal revision 1's, the specification's limits and the pending list |
+| `tb_changes/` | the block's changes to the locked testbench, as patches |
+| `eco/` | metal revision 1 of release 1.2, outside the build: the patches to the RTL, bench and model, the change list, the ECO's scripts and make files, and release 1.2's DEF digest (they run at commit 6da088e) |
 | `runs/signoff.csv` | sign-off's recorded figures, written by `signoff run --record` |
 | `doc/` | specification, interface, integration note and review |
 | `runs/` | the table of runs and a record of each run that decided something |
