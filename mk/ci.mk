@@ -14,8 +14,8 @@ CI_STEPS    = ci-lock ci-model ci-tests ci-function ci-faults ci-flow ci-early c
 # ----------------------------------------------------------------------------
 # Sized for the 15-core CI machine. The function checks run beside the flow,
 # and the lock, model and RTL-only checks take what is left, one core over
-# while their simulations build. The changed block's bench follows the
-# function checks on their cores. Once the flow has placed, the early run
+# while their simulations build. The broken copies follow the function
+# checks on their cores. Once the flow has placed, the early run
 # and the self-tests share the flow's eight cores and the spare one.
 CI_FUNCTION_CORES = 6
 CI_FAULTS_CORES   = $(CI_FUNCTION_CORES)
@@ -85,6 +85,7 @@ ci-faults:
 	signoff run signoff/luino_fba.toml -D variant=$(FLOW_VARIANT) --only $(CI_FAULTS) -j $(CI_FAULTS_CORES) --out $(CI_OUT)/faults
 
 ci-early:
+	$(MAKE) --no-print-directory sources
 	signoff run signoff/luino_fba.toml -D variant=$(FLOW_VARIANT) --early $(CI_PLACED) -j $(CI_EARLY_CORES) --out $(CI_OUT)/early
 
 # ----------------------------------------------------------------------------
@@ -124,7 +125,7 @@ flow-selftest:
 # Every case runs, on one thread each, even after one has failed. The scan
 # flushes are the longest, so they start first.
 CI_SELFTESTS = $(addprefix selftest-,$(filter scan-%,$(SELFTESTS))) flow-selftest \
-               $(addprefix selftest-,$(filter-out scan-%,$(SELFTESTS)))
+               selftest-sram-margin $(addprefix selftest-,$(filter-out scan-%,$(SELFTESTS)))
 
 ci-selftest:
 	$(MAKE) --no-print-directory -k -j $(CI_SELFTEST_JOBS) --output-sync=target NUM_CORES=1 $(CI_SELFTESTS)

@@ -6,7 +6,7 @@
 SIGNOFF_ARGS ?=
 
 SIGNOFF_CHECKS = check-clocks check-power hold-census check-slvt check-util check-spares check-reset-sim \
-                 check-scan check-views
+                 check-scan check-views check-sram-margin
 
 SIGNOFF_CONFIG_base = signoff/luino_fba.toml -D variant=base
 

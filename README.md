@@ -236,6 +236,7 @@ threads from an empty build folder on a machine shared with other runs
 | `make check-views` | reads every hand-off view back with the tool that uses it (`make views-selftest` shows it failing on damaged views) |
 | `make tests-owed` | RTL-only checks with bound checkers and a skewing synchronizer model (`make tests-owed-selftest` shows them failing) |
 | `make eco` | the scripted ECO on the routed database, part of `make signoff`: on the routed parasitics, with both modes merged, it repairs hold below `ECO_HOLD_TARGET` (15 ps), slew and far clock sinks, and leaves the database as it is when nothing is below the target |
+| `make check-sram-margin` | the SRAM views' setup and hold checks in both modes and at both corners, each 1.10 times its value without the margin (`make selftest-sram-margin` shows it failing on constraints without it) |
 | `make check-spares` | the spare-cell check: every spare present, tied, unresized and unmoved since legalization, and every flop within 25 um of a spare of each kind (`SPARE_DB`, `SPARE_REFERENCE`) |
 | `make layout-picture` | the picture above, `runs/luino_fba_layout.png`, from `PICTURE_DB` |
 | `make sources` | applies `tb_changes/*.patch` to a copy of the RTL, bench and model in `build/src` and writes the design description that sign-off uses |
@@ -256,7 +257,7 @@ folder.
 | `model/` | the Python reference model, its vector generator and self-checks, and the Murphi models |
 | `tests/cases/` | generated vectors (with their generator) and the checks' bad inputs |
 | `flow/` | flow settings, Tcl and Python stage scripts, constraints by mode |
-| `scripts/` | the project's own checks: reset simulation, scan flush, clock report, power split, hold census, spare cells, SLVT share, utilization, view read-back |
+| `scripts/` | the project's own checks: reset simulation, scan flush, clock report, power split, hold census, spare cells, SLVT share, utilization, SRAM check margin, view read-back |
 | `signoff/` | the block's sign-off configuration with its broken copies, what it shares with metal revision 1's, the specification's limits and the pending list |
 | `tb_changes/` | the block's changes to the locked testbench, as patches |
 | `eco/` | metal revision 1 of release 1.2, outside the build: the patches to the RTL, bench and model, the change list, the ECO's scripts and make files, and release 1.2's DEF digest (they run at commit 6da088e) |
