@@ -17,6 +17,10 @@ PYTHON       ?= python3
 
 RTL_FILES ?= rtl/luino_pkg.sv $(filter-out rtl/luino_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
+# The block's sources with the bench changes applied (mk/sources.mk)
+BLOCK_SRC    ?= build/src
+BLOCK_DESIGN  = $(BLOCK_SRC)/design.json
+
 FLOW_WORK    = build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/luino_fba/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/luino_fba/$(FLOW_VARIANT)

@@ -5,9 +5,9 @@
 # tb/ holds release 1.2's testbench, which is locked. The block's bench is
 # that testbench with the changes in tb_changes/ applied in name order, in a
 # copy of the RTL, bench and model that the design description points at.
-BLOCK_SRC     = build/src
+# BLOCK_SRC and BLOCK_DESIGN are set in the Makefile, ahead of every file
+# that names them.
 BLOCK_PATCHES = $(sort $(wildcard tb_changes/*.patch))
-BLOCK_DESIGN  = $(BLOCK_SRC)/design.json
 
 .PHONY: sources
 
