@@ -12,8 +12,9 @@ OWED_CHECKS   = tb/rtl_only/gate_access_check.sv tb/rtl_only/fi_latency_check.sv
 OWED_SOURCES  = $(SIM_MODELS) $(SIM_TB_FILES) $(OWED_CHECKS) tb/rtl_only/sync_2ff_skew.sv
 
 # The synchronizer model takes the place of rtl/sync_2ff.sv in every
-# RTL-only build; it acts only under +sync_skew.
-owed_rtl = $(filter-out rtl/sync_2ff.sv $(addprefix rtl/,$(notdir $(1))),$(SIM_RTL_FILES)) \
+# RTL-only build; it acts only under +sync_skew. The RTL files are those of
+# the patched copy.
+owed_rtl = $(filter-out $(addprefix $(SIM_SOURCES)rtl/,sync_2ff.sv $(notdir $(1))),$(SIM_RTL_FILES)) \
            tb/rtl_only/sync_2ff_skew.sv $(1)
 
 # $(1) build, $(2) RTL files that replace their namesakes in rtl/, $(3) bind
