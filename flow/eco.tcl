@@ -104,6 +104,19 @@ if { $hold_before < $eco_hold_target } {
   repair_timing -hold -hold_margin $eco_hold_target -skip_pin_swap -skip_gate_cloning -verbose
 }
 
+# New cells keep one site from their neighbours, so that no routed cell's
+# pin access changes under the incremental route. Full 08's ECO, with 193
+# new cells and no padding, stopped there on a routed flop's SE pin
+# (DRT-1231, no access point).
+set new_cells [list]
+foreach inst [$block getInsts] {
+  if { ![dict exists $masters [$inst getName]] } {
+    lappend new_cells [$inst getName]
+  }
+}
+if { [llength $new_cells] > 0 } {
+  set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
+}
 detailed_placement
 foreach inst $placed {
   if { [$inst getPlacementStatus] == "LOCKED" } {
