@@ -104,19 +104,6 @@ if { $hold_before < $eco_hold_target } {
   repair_timing -hold -hold_margin $eco_hold_target -skip_pin_swap -skip_gate_cloning -verbose
 }
 
-# New cells keep one site from their neighbours, so that no routed cell's
-# pin access changes under the incremental route. Full 08's ECO, with 193
-# new cells and no padding, stopped there on a routed flop's SE pin
-# (DRT-1231, no access point).
-set new_cells [list]
-foreach inst [$block getInsts] {
-  if { ![dict exists $masters [$inst getName]] } {
-    lappend new_cells [$inst getName]
-  }
-}
-if { [llength $new_cells] > 0 } {
-  set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
-}
 detailed_placement
 foreach inst $placed {
   if { [$inst getPlacementStatus] == "LOCKED" } {
@@ -165,9 +152,35 @@ global_connect
 # ----------------------------------------------------------------------------
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
+# The router computes pin access afresh, and where a routed net's wire
+# meets a pin away from every new access point, it stops with DRT-1231
+# (Full 08: the SE pin of a routed flop, on a scan-enable net that the ECO
+# did not touch). Such a net loses its wire and is routed again with the
+# changed nets, at most four times.
 set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+set route_attempt 1
+while { 1 } {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  if { $route_attempt >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name] } {
+    error $message
+  }
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set net [$iterm getNet]
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts $report "route again    [$net getName], no access point at $inst_name/$pin_name"
+  utl::info FLW 964 "ECO: [$net getName] loses its wire, no access point at $inst_name/$pin_name."
+  incr route_attempt
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
