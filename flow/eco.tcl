@@ -127,6 +127,30 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The router computes pin access afresh, and where a routed net's wire
+# meets a pin away from every new access point it stops with DRT-1231 (in
+# Full 08, the SE pin of a flop on a scan-enable net that the ECO leaves
+# alone). The make rule then names that pin in ECO_REROUTE_PINS and starts
+# the ECO again, and the pin's net is routed afresh with the changed nets.
+if { [file exists $::env(ECO_REROUTE_PINS)] } {
+  set pin_file [open $::env(ECO_REROUTE_PINS)]
+  foreach line [split [read $pin_file] "\n"] {
+    if { $line == "" } {
+      continue
+    }
+    if { ![regexp {^(\S+)/(\S+)$} $line -> inst_name pin_name] } {
+      error "ECO_REROUTE_PINS: cannot read '$line'"
+    }
+    set inst [$block findInst $inst_name]
+    if { $inst == "NULL" || [$inst findITerm $pin_name] == "NULL" } {
+      error "ECO_REROUTE_PINS: no pin $line"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    dict set changed [$net getName] $net
+    puts $report "route again    [$net getName], no access point at $line"
+  }
+  close $pin_file
+}
 dict for {name net} $changed {
   if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
@@ -152,35 +176,9 @@ global_connect
 # ----------------------------------------------------------------------------
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
-# The router computes pin access afresh, and where a routed net's wire
-# meets a pin away from every new access point, it stops with DRT-1231
-# (Full 08: the SE pin of a routed flop, on a scan-enable net that the ECO
-# did not touch). Such a net loses its wire and is routed again with the
-# changed nets, at most four times.
 set_propagated_clock [all_clocks]
-set route_attempt 1
-while { 1 } {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-  } message]
-  set output [utl::teeStringEnd]
-  if { !$failed } {
-    break
-  }
-  if { $route_attempt >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name] } {
-    error $message
-  }
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  set net [$iterm getNet]
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts $report "route again    [$net getName], no access point at $inst_name/$pin_name"
-  utl::info FLW 964 "ECO: [$net getName] loses its wire, no access point at $inst_name/$pin_name."
-  incr route_attempt
-}
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)

@@ -17,6 +17,9 @@ ECO_SOURCE_DB   = $(FLOW_RESULTS)/6_routed.odb
 ECO_SOURCE_SPEF = $(FLOW_RESULTS)/6_routed.spef
 ECO_SOURCE_SDC  = $(FLOW_RESULTS)/6_routed.sdc
 
+# Pins whose nets the ECO routes afresh, named by its earlier attempts
+ECO_REROUTE_PINS = $(FLOW_REPORTS)/eco_reroute_pins.txt
+
 .PHONY: eco eco-run
 
 eco: finish
@@ -38,8 +41,16 @@ eco-run:
 	fi; \
 	rm -f $(STAMPS)/eco; \
 	rm -f $(FLOW_REPORTS)/eco_changed; \
-	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
-	  ECO_SOURCE_DB=$(abspath $(ECO_SOURCE_DB)) ECO_SOURCE_SPEF=$(abspath $(ECO_SOURCE_SPEF)) || exit 1; \
+	rm -f $(ECO_REROUTE_PINS); \
+	for attempt in 1 2 3 4; do \
+	  $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
+	    ECO_SOURCE_DB=$(abspath $(ECO_SOURCE_DB)) ECO_SOURCE_SPEF=$(abspath $(ECO_SOURCE_SPEF)) \
+	    ECO_REROUTE_PINS=$(abspath $(ECO_REROUTE_PINS)) && break; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(FLOW_LOGS)/6_eco.log | head -1); \
+	  if [ -z "$$pin" ] || [ $$attempt = 4 ]; then echo "FAIL eco: the ECO stopped (attempt $$attempt)"; exit 1; fi; \
+	  printf '%s\n' "$$pin" >> $(ECO_REROUTE_PINS); \
+	  echo "eco: no access point at $$pin on its routed wire; the ECO starts again with its net rerouted"; \
+	done; \
 	case "$$(cat $(FLOW_REPORTS)/eco_changed 2>/dev/null)" in \
 	  0) echo "eco: nothing to repair, the routed database stands"; \
 	     cp $(ECO_SOURCE_DB) $(FLOW_RESULTS)/6_final.odb; \
