@@ -20,17 +20,17 @@ commit 63399ec, sign-off configuration of commit 2355c54), and from the
 hand-off views that it built, except where the second full run, Full 02
 (flow of commit c321bdf), is named. Figures that are the specification's
 are marked as such. Neither run is signed off. The released block, release
-1.2, is the routed block of the seventh full run, Full 07 (flow of commit
-f9c402a), which sign-off passes in both modes; release 1.1 was Full 05 (flow
+1.4, is the routed block of the eighth full run, Full 08 (stages of commit
+10ff345, ECO stage of commit 6f490e5), which sign-off passes in both modes.
+Release 1.2 was Full 07 (flow of commit f9c402a), release 1.1 Full 05 (flow
 of commit c2dfee8) and release 1.0 Full 04 (flow of commit c975e47). The
-outline, pins and supply straps of all three are those of Full 01, since the
+outline, pins and supply straps of all four are those of Full 01, since the
 floorplan, pin placement and grid scripts did not change, and their own
-figures are in their run records (``runs/full_07_release_1_2.rst``,
-``runs/full_05_release_1_1.rst``, ``runs/full_04_signed_off.rst``). Release
-1.2 adds spare cells (section 8) and changes the clock latency little
-(core_clk insertion 318.2 ps at SS against 323.7 in 1.1), but a top must
-take 1.2's views. Release 1.4 is a new layout of changed RTL on the same
-outline, pins and straps (section 8.4). Section 9 lists what stays open for
+figures are in their run records (``runs/full_08_release_1_4.rst``,
+``runs/full_07_release_1_2.rst``, ``runs/full_05_release_1_1.rst``,
+``runs/full_04_signed_off.rst``). Release 1.4 is a new layout of changed
+RTL (section 8.4) with core_clk insertion 324.8 ps at SS against 318.2 in
+1.2, so a top must take 1.4's views. Section 9 lists what stays open for
 the chip.
 
 Placement on the chip
@@ -563,7 +563,8 @@ Changes of release 1.4 for the chip
 
 Release 1.4 is a new layout of changed RTL on the outline, pins, pin order
 and supply straps of release 1.2, so a top takes its views in place of
-1.2's. Its spare cells stand in the same clusters for metal-only ECOs. The
+1.2's. Its own spare clusters (1,281 spares in 61 clusters) serve
+metal-only ECOs as in section 8.1. The
 changes seen by software and by the receiver are listed below
 (specification, section 1.2).
 
@@ -599,12 +600,11 @@ their slack as well (section 3.1).
 Open items
 ==========
 
-Release 1.2 (Full 07) is signed off in both modes. Release 1.3 (metal
-revision 1) is not released yet. What stays open for the
-chip is listed below with Full 07's figures.
+Release 1.4 (Full 08) is signed off in both modes. What stays open for the
+chip is listed below with Full 08's figures.
 
 =============================  ==================================================
-Item                           Full 07
+Item                           Full 08
 =============================  ==================================================
 DRC                            no marker of a judged rule in the 74 of 368
                                windows that sign-off samples; other windows
@@ -612,9 +612,10 @@ DRC                            no marker of a judged rule in the 74 of 368
 LVS                            metal and vias traced to the cells' pins, no
                                device check (the kit has no LVS deck)
 SRAM views                     typical corner only, no layout; paths through
-                               the macros and their power are estimates
-Hold at FF                     +14.9 ps in both modes, at an SRAM address
-                               input whose view is typical only
+                               the macros and their power are estimates, and
+                               their setup and hold checks carry a 10% margin
+Hold at FF                     +16.1 ps in func and +15.5 ps in shift, with
+                               the SRAM margin
 Spare flops                    clock pins tied low and on no chain: an ECO that
                                uses one wires its clock to a leaf net and runs
                                hold and the clock report again

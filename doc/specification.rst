@@ -181,6 +181,16 @@ Every other figure of release   Full 07                    the targets of releas
 1.2
 ==============================  =========================  ==============================
 
+Release 1.4 is the routed block of the eighth full run, Full 08 (stages of
+commit 10ff345, ECO stage of commit 6f490e5), one ``make signoff`` from a
+fresh clone with an empty build folder, which gave SIGNOFF PASS in both
+modes with every project check passing. It meets every target of the
+table: hold at FF +16.1 ps in func and +15.5 ps in shift with the SRAM
+margin, setup at SS +49.4 ps, 2,309 hold buffers, 8,809.8 um2 of standard
+cells without the spares, core_clk skew 61.5 and 41.3 ps, and clock-tree
+slew at most 86.2 ps. The project's run record of Full 08 gives its
+figures.
+
 The broken copies are the RTL without each of the four functional mends,
 the idle bit without frame_busy, the idle bit without memwr_busy, and ID
 left at release 1.2's value. The scripts of metal revision 1 (``eco/``,

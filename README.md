@@ -27,8 +27,9 @@ is [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.4 (a new layout of changed RTL), in progress.** The RTL of
-commit 10ff345 mends five faults of release 1.2 and takes in the idle bit
+**Release 1.4, signed off.** Release 1.4 is a new layout of changed RTL
+(commit 10ff345) on release 1.2's outline, pins, floorplan and clock plan.
+The RTL mends five faults of release 1.2 and takes in the idle bit
 STATUS[2] (specification, section 1.2):
 
 - the PN headers use the GB 20600-2006 generators (G255, G1023, G511);
@@ -42,11 +43,22 @@ STATUS[2] (specification, section 1.2):
 
 ID reads 32'h4C46_0200. `tb/` stays release 1.2's locked testbench; the
 block's bench is that testbench with the patches in `tb_changes/`, which
-`make sources` applies to a copy in `build/src`, and each new test is
-shown failing on the RTL without its mend by a broken copy of the
-sign-off configuration (`signoff/luino_fba_faults.toml`). The layout run
-of this RTL (Full 08) has not finished, so release 1.4 is not signed off,
-and release 1.2 below stays the release.
+`make sources` applies to a copy in `build/src`. Each new test is shown
+failing on the RTL without its mend by a broken copy that the sign-off
+configuration plants (`signoff/luino_fba_faults.toml`, 7 of 7 caught).
+
+The eighth full `make signoff` (Full 08, `NUM_CORES=12
+SIGNOFF_ARGS=--record`) ran in a fresh clone of commit 10ff345 with an
+empty build folder. Its ECO stage stopped on a pin-access error of the
+incremental route and was run again in the same build folder until the
+flow of commit 6f490e5 passed; the hand-off, sign-off run and project
+checks ran from that commit. It gave `SIGNOFF PASS luino_fba: 29 passed`
+in both modes, and every project check passed. Its sign-off run wrote
+`runs/signoff.csv` (commit ff3e239). The record is
+[runs/full_08_release_1_4.rst](runs/full_08_release_1_4.rst), the worst
+paths are in [runs/full_08_worst_paths.txt](runs/full_08_worst_paths.txt),
+and the table of runs is [runs/runs.rst](runs/runs.rst). `signoff/pending`
+is empty.
 
 Metal revision 1 of release 1.2 (release 1.3: STATUS[2] and ID made from
 spare cells in metal only) was built on Full 07's database but never
@@ -55,123 +67,115 @@ its flow then avoided ([record](runs/metal1_eco_01.rst)). Its function is
 part of release 1.4's RTL. Its patches and scripts stay in `eco/`, outside
 the build and CI, and run at commit 6da088e.
 
-**Release 1.2, signed off.** The seventh full `make signoff` (Full 07) ran
-from synthesis to the project's checks in a fresh clone of commit f9c402a
-with an empty build folder (`NUM_CORES=12 SIGNOFF_ARGS=--record`, 3 h 15
-min to the end of the sign-off run on a machine shared with other runs). It
-gave `SIGNOFF PASS luino_fba: 27 passed` in both modes, and its sign-off run
-wrote `runs/signoff.csv` (commit 2a8ea40). One project check failed in that
-run: the hand-off spare list left out the clusters' tie cells, which the
-read-back against the routed DEF reported; commit 25c6ff8 lists them, and
-the project checks run again from it on Full 07's database all pass (see
-below). The record is
-[runs/full_07_release_1_2.rst](runs/full_07_release_1_2.rst), why two runs
-of one commit had parted is
-[runs/repeat_01_object_order.rst](runs/repeat_01_object_order.rst), and the
-table of runs is [runs/runs.rst](runs/runs.rst). `signoff/pending` is empty,
-and the RTL is frozen as of commit d813dcc.
-
-Release 1.1 was the routed block of Full 05 (flow of commit c2dfee8); a
-checkout of commit 1cea864 rebuilds it. Release 1.0 was Full 04; a checkout
-of commit 723ec57 rebuilds it.
+Release 1.2 was the routed block of Full 07 (flow of commit f9c402a,
+[record](runs/full_07_release_1_2.rst)); a checkout of commit 25c6ff8
+rebuilds it. Release 1.1 was Full 05 (flow of commit c2dfee8); a checkout
+of commit 1cea864 rebuilds it. Release 1.0 was Full 04; a checkout of
+commit 723ec57 rebuilds it.
 
 The block is delivered with 56 burst-table entries (`BURST_ENTRIES`), which
 hide about 4.2 us of fabric read latency at full rate, averaged over frames of
 all channels, and 3.9 us at the worst burst count (specification, section
 4.5).
 
-The table gives every target with release 1.1's and release 1.2's figures.
+The table gives every target with release 1.2's and release 1.4's figures.
 The rows up to the release-1.1 block are the specification's limits; the
-release-1.1 and release-1.2 rows are the project's own targets for those
-releases. Release 1.2's figures are Full 07's.
+release-1.1, release-1.2 and release-1.4 rows are the project's own targets
+for those releases, and each later release keeps the earlier ones.
 
-| Target | Limit | Release 1.1 (Full 05) | Release 1.2 (Full 07) | State |
+| Target | Limit | Release 1.2 (Full 07) | Release 1.4 (Full 08) | State |
 |---|---|---|---|---|
 | Output rate, workload at 4 us read latency | at least 993 symbols per 1,000 cycles | 1,000 | 1,000 | met |
-| Bench runs | 12 runs pass, under 40 s together | 12 pass (18 of 18 items); 35.6 s in the release run, 42.5 s in Full 05 beside other jobs | 12 pass (18 of 18 items), 25.9 s | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (four survivors with written reasons, design review V-08 to V-11) | 28 of 30, 18 of 20 | met |
-| Line and branch coverage | 90% each, in CI from RTL freeze | 99.1% and 98.9% | 99.1% and 98.9% | met |
-| Gate simulation | every run on both netlists | 24 of 24 | 24 of 24, with the spares in the final netlist | met |
-| Final netlist against the RTL | proved | 7 of 7 items on the reordered chains; 122 of 39,019 points rest on random cycles | 7 of 7 items, with the spares in place | met |
-| Standard cells | about 48,000 (ceiling 64,000 x 1.5) | 53,289 synthesized, 54,898 placed | 53,289 synthesized, 54,931 placed without the spares (56,254 with) | 11% over the estimate; no setting in 56..104 reaches it |
-| Start utilization | 52% | 51.69% (53.42% routed) | 51.69% (53.47% routed, spares included) | met |
+| Bench runs | 12 runs pass, under 40 s together | 12 pass (18 of 18 items), 25.9 s | 12 pass (18 of 18 items), 28.7 s | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | met |
+| Line and branch coverage | 90% each, in CI from RTL freeze | 99.1% and 98.9% | 99.3% and 99.0% | met |
+| Gate simulation | every run on both netlists | 24 of 24, with the spares in the final netlist | 24 of 24, with the spares in the final netlist | met |
+| Final netlist against the RTL | proved | 7 of 7 items, with the spares in place | 7 of 7 items; 122 of 39,058 points rest on random cycles | met |
+| Standard cells | about 48,000 (ceiling 64,000 x 1.5) | 53,289 synthesized, 54,931 placed without the spares (56,254 with) | 53,588 synthesized, 55,235 placed without the spares (56,516 with) | 12% over the estimate; no setting in 56..104 reaches it |
+| Start utilization | 52% | 51.69% (53.47% routed, spares included) | 51.74% (54.04% routed, spares included) | met |
 | Outline | about 1.4:1, long side west; die at most 35,500 um2 | the same | the same | met |
-| Setup WNS / TNS, func | no violation | SS +78.8 ps, TT +291.2, FF +345.4; TNS 0 | SS +77.3 ps, TT +284.7, FF +349.1; TNS 0 | met |
-| Hold WNS, func | no violation | SS +44.0 ps, TT +26.0, FF +9.0; TNS 0 | SS +43.0 ps, TT +28.1, FF +14.9; TNS 0 | met |
-| Setup, shift (scan_clk 10 ns) | no violation | SS +6,316.4 ps, TT +6,436.3, FF +6,502.6 | SS +6,311.1 ps, TT +6,427.5, FF +6,497.8 | met |
-| Hold, shift | no violation | SS +45.9 ps, TT +24.5, FF +9.0; TNS 0 | SS +42.2 ps, TT +28.9, FF +14.9; TNS 0 | met |
-| Slew and capacitance | 320 ps, Liberty capacitance | worst 299.8 ps (SS, both modes); capacitance at most 15.13 fF of 23.04 | worst 287.9 ps (SS, both modes, at a scan_out port buffer); capacitance at most 15.18 fF of 23.04 | met |
+| Setup WNS / TNS, func | no violation | SS +77.3 ps, TT +284.7, FF +349.1; TNS 0 | SS +49.4 ps, TT +283.1, FF +336.2; TNS 0 | met |
+| Hold WNS, func | no violation | SS +43.0 ps, TT +28.1, FF +14.9; TNS 0 | SS +43.6 ps, TT +25.7, FF +16.1; TNS 0 | met |
+| Setup, shift (scan_clk 10 ns) | no violation | SS +6,311.1 ps, TT +6,427.5, FF +6,497.8 | SS +6,326.3 ps, TT +6,443.5, FF +6,508.5 | met |
+| Hold, shift | no violation | SS +42.2 ps, TT +28.9, FF +14.9; TNS 0 | SS +44.7 ps, TT +25.5, FF +15.5; TNS 0 | met |
+| Slew and capacitance | 320 ps, Liberty capacitance | worst 287.9 ps (SS, both modes, at a scan_out port buffer); capacitance at most 15.18 fF of 23.04 | worst 0.29 ns (SS, both modes, at a clock-gate enable in u_burst_table); capacitance at most 16.85 fF of 23.04 | met |
 | Port buffers | a buffer at every port | every port | every port | met |
-| Clock pin slew | 60 ps (TT) | 45.5 ps | 47.8 ps | met |
-| core_clk insertion, every flop and SRAM | at most 350 ps | SS 323.7 ps, FF 220.9 ps ([clock report](runs/clock_report_full05.txt)) | SS 318.2 ps, FF 219.8 ps ([clock report](runs/clock_report_full07.txt)) | met |
-| core_clk skew | at most 80 ps | SS 59.4 ps, FF 41.7 ps | SS 55.9 ps, FF 44.5 ps | met |
-| Regional gate output spread | at most 25 ps | SS 10.1 ps, FF 4.3 ps | SS 10.4 ps, FF 4.7 ps | met |
+| Clock pin slew | 60 ps (TT) | 47.8 ps | 51.7 ps | met |
+| core_clk insertion, every flop and SRAM | at most 350 ps | SS 318.2 ps, FF 219.8 ps ([clock report](runs/clock_report_full07.txt)) | SS 324.8 ps, FF 218.8 ps ([clock report](runs/clock_report_full08.txt)) | met |
+| core_clk skew | at most 80 ps | SS 55.9 ps, FF 44.5 ps | SS 61.5 ps, FF 41.3 ps | met |
+| Regional gate output spread | at most 25 ps | SS 10.4 ps, FF 4.7 ps | SS 9.7 ps, FF 4.0 ps | met |
 | Gated core_clk flops | at least 85% | 88.7% | 88.7% | met |
-| cfg_clk skew | at most 80 ps | SS 33.8 ps, FF 28.3 ps | SS 34.2 ps, FF 28.8 ps | met |
-| Regional enables' setup and hold | no violation | setup at least 435.3 ps, hold at least 212.3 ps | setup at least 431.1 ps, hold at least 207.2 ps | met |
-| SLVT share | at most 35% | 21.8% | 21.8% (spares not counted) | met |
-| Detailed routing, M2 to M7 | no violation | 0 after 7 passes (59 min on 12 threads) | 0 after 7 passes (50 min on 12 threads); the ECO route 0 | met |
+| cfg_clk skew | at most 80 ps | SS 34.2 ps, FF 28.8 ps | SS 35.6 ps, FF 30.2 ps | met |
+| Regional enables' setup and hold | no violation | setup at least 431.1 ps, hold at least 207.2 ps | setup at least 406.2 ps, hold at least 214.5 ps | met |
+| SLVT share | at most 35% | 21.8% (spares not counted) | 20.4% (spares not counted) | met |
+| Detailed routing, M2 to M7 | no violation | 0 after 7 passes (50 min on 12 threads); the ECO route 0 | 0 after 5 passes (32 min on 12 threads); the ECO route 0 after 6 passes | met |
 | DRC (kit deck) | none beyond a stock block's | none in the 74 of 368 sampled windows | none in the 74 of 368 sampled windows | met |
-| LVS | every pin on its net | passes (0 of 55,959 nets open, 0 shorts) | passes (0 of 56,122 nets open, 0 shorts) | met |
+| LVS | every pin on its net | passes (0 of 56,122 nets open, 0 shorts) | passes (0 of 56,422 nets open, 0 shorts) | met |
 | Antennas | none | the same | the same | met |
 | Static IR drop | at most 2% a rail | VSS 5.74 mV (0.82%), VDD 5.24 mV (0.75%) | VSS 5.74 mV (0.82%), VDD 5.24 mV (0.75%) | met |
 | Four-state reset simulation (Icarus) | no control output unknown | 18 of 18 known, RTL and netlist | 18 of 18 known, RTL and netlist | met |
-| Scan flush, 16 chains | every chain shifts its length | 16 of 16 chains shift their length, 12,436 flops, routed netlist | 16 of 16 chains shift their length, 12,436 flops, routed netlist with the spares (rerun from commit 25c6ff8) | met |
-| Hand-off views | each read back by the tool that uses it | `make check-views` passes ([what is read](runs/views_readback.rst)) | `make check-views` passes, the spare list read back against the routed DEF (rerun from commit 25c6ff8) | met |
-| Recorded figures | within 2% of `runs/signoff.csv` | recorded by Full 05, compared by the release run | recorded by Full 07, compared by the release run (19 of 19 within 2%) | recorded |
-| **Release 1.1:** hold buffers, both modes' repair and the ECO | at most 3,600 | 2,335 (454 on chain hops) ([census](runs/full_05_hold_census.txt)) | 2,382 (470 on chain hops) ([census](runs/full_07_hold_census.txt)) | met |
-| **Release 1.1:** standard-cell area | below 9,000 um2 | 8,768.8 um2 | 8,770.6 um2 without the spares, 8,942.4 um2 with them | met |
-| **Release 1.1:** power at the workload | reported, logic and clock apart from the SRAM estimate | 85.1 mW: SRAM views and allowance 69.3, clock network 8.7, flops 5.3, logic 1.8, hold buffers 0.04 ([split](runs/full_05_power.txt)) | 85.1 mW: SRAM views and allowance 69.3, clock network 8.6, flops 5.3, logic 1.8, hold buffers 0.04 ([split](runs/full_07_power.txt)) | reported |
-| **Release 1.1:** core_clk skew, SS and FF | at most 72 ps each | 59.4 and 41.7 ps | 55.9 and 44.5 ps | met |
-| **Release 1.1:** clock step's skew estimate against the routed figure | within 5 ps | 2.4 ps under (57.0 against 59.4) | 1.1 ps over (57.0 against 55.9) | met |
-| **Release 1.1:** slew at every clock-tree pin, each mode and corner | at most 100 ps | 76.9 ps (SS), 72.2 ps (FF); 0 of 15,041 pins over | 74.2 ps (SS), 69.3 ps (FF); 0 of 15,031 pins over | met |
-| **Release 1.1:** setup and hold WNS, both modes, SS, TT, FF | no violation; func hold at FF at least +10 ps | no violation; func hold FF +9.0 ps | no violation; func hold FF +14.9 ps | met in 1.2 (missed by 1.0 ps in 1.1) |
-| **Release 1.1:** scan chains | 16, balanced within their domain, scan flush passing | core_clk 799 to 820, noc_clk 808 and 826, cfg_clk 258; flush passes | core_clk 798 to 820, noc_clk 808 and 826, cfg_clk 258 | met |
-| **Release 1.2:** spare cells | the cluster mix of the specification, 1% to 3% of the standard-cell area, every flop within 25 um of a spare of each kind, all present and untouched | none | 1,323 in 63 clusters, 171.8 um2 (1.96%), worst distance 19.6 um; `make check-spares` passes | met |
-| **Release 1.2:** hold WNS at FF, func and shift | at least +10 ps each | +9.0 and +9.0 ps | +14.9 and +14.9 ps | met |
-| **Release 1.2:** hold buffers, spares not counted | at most 3,600 | 2,335 | 2,382 (clock step 2,288, global route 75, ECO 19) | met |
-| **Release 1.2:** standard-cell area, spares not counted | below 9,000 um2, and given with the spares | 8,768.8 um2 | 8,770.6 um2; 8,942.4 um2 with the spares | met |
-| **Release 1.2:** core_clk skew, SS and FF, functional sinks | at most 72 ps each | 59.4 and 41.7 ps | 55.9 and 44.5 ps (the spare flops are no sinks) | met |
-| **Release 1.2:** slew at every pin of the four clock trees | at most 100 ps | 76.9 ps | 74.2 ps | met |
-| **Release 1.2:** scan chains | 16, balanced within their domain, scan flush passing | 16, flush passing | 16, 798 to 826 a chain; flush passes (16 of 16) | met |
-| **Release 1.2:** repeatability | two runs of one commit give the same routed DEF | parted at the detailed route | placement, clock step and global route byte-identical in two runs; one global-route database routed twice gave byte-identical DEFs ([record](runs/repeat_01_object_order.rst)) | met |
+| Scan flush, 16 chains | every chain shifts its length | 16 of 16 chains shift their length, 12,436 flops, routed netlist with the spares (rerun from commit 25c6ff8) | 16 of 16 chains shift their length, 12,449 flops, routed netlist with the spares | met |
+| Hand-off views | each read back by the tool that uses it | `make check-views` passes, the spare list read back against the routed DEF (rerun from commit 25c6ff8) | `make check-views` passes | met |
+| Recorded figures | within 2% of `runs/signoff.csv` | recorded by Full 07, compared by the release run (19 of 19 within 2%) | recorded by Full 08 (commit ff3e239), compared by the release run | recorded |
+| **Release 1.1:** hold buffers, both modes' repair and the ECO | at most 3,600 | 2,382 (470 on chain hops) ([census](runs/full_07_hold_census.txt)) | 2,309 (462 on chain hops) ([census](runs/full_08_hold_census.txt)) | met |
+| **Release 1.1:** standard-cell area | below 9,000 um2 | 8,770.6 um2 without the spares, 8,942.4 um2 with them | 8,809.8 um2 without the spares, 8,976.1 um2 with them | met |
+| **Release 1.1:** power at the workload | reported, logic and clock apart from the SRAM estimate | 85.1 mW: SRAM views and allowance 69.3, clock network 8.6, flops 5.3, logic 1.8, hold buffers 0.04 ([split](runs/full_07_power.txt)) | 85.2 mW: SRAM views and allowance 69.3, clock network 8.8, flops 5.3, logic 1.7, hold buffers 0.03 ([split](runs/full_08_power.txt)) | reported |
+| **Release 1.1:** core_clk skew, SS and FF | at most 72 ps each | 55.9 and 44.5 ps | 61.5 and 41.3 ps | met |
+| **Release 1.1:** clock step's skew estimate against the routed figure | within 5 ps | 1.1 ps over (57.0 against 55.9) | 0.7 ps under (60.8 against 61.5) | met |
+| **Release 1.1:** slew at every clock-tree pin, each mode and corner | at most 100 ps | 74.2 ps (SS), 69.3 ps (FF); 0 of 15,031 pins over | 86.2 ps (SS), 80.4 ps (FF); 0 of 15,230 pins over | met |
+| **Release 1.1:** setup and hold WNS, both modes, SS, TT, FF | no violation; func hold at FF at least +10 ps | no violation; func hold FF +14.9 ps | no violation; func hold FF +16.1 ps | met |
+| **Release 1.1:** scan chains | 16, balanced within their domain, scan flush passing | core_clk 798 to 820, noc_clk 808 and 826, cfg_clk 258 | core_clk 798 to 828, noc_clk 808 and 826, cfg_clk 258 | met |
+| **Release 1.2:** spare cells | the cluster mix of the specification, 1% to 3% of the standard-cell area, every flop within 25 um of a spare of each kind, all present and untouched | 1,323 in 63 clusters, 171.8 um2 (1.96%), worst distance 19.6 um; `make check-spares` passes | 1,281 in 61 clusters, 166.3 um2 (1.89%), worst distance 19.2 um; `make check-spares` passes | met |
+| **Release 1.2:** hold WNS at FF, func and shift | at least +10 ps each | +14.9 and +14.9 ps | +16.1 and +15.5 ps, with the SRAM check margin | met |
+| **Release 1.2:** hold buffers, spares not counted | at most 3,600 | 2,382 (clock step 2,288, global route 75, ECO 19) | 2,309 (clock step 2,061, global route 57, ECO 191) | met |
+| **Release 1.2:** standard-cell area, spares not counted | below 9,000 um2, and given with the spares | 8,770.6 um2; 8,942.4 um2 with the spares | 8,809.8 um2; 8,976.1 um2 with the spares | met |
+| **Release 1.2:** core_clk skew, SS and FF, functional sinks | at most 72 ps each | 55.9 and 44.5 ps (the spare flops are no sinks) | 61.5 and 41.3 ps | met |
+| **Release 1.2:** slew at every pin of the four clock trees | at most 100 ps | 74.2 ps | 86.2 ps | met |
+| **Release 1.2:** scan chains | 16, balanced within their domain, scan flush passing | 16, 798 to 826 a chain; flush passes (16 of 16) | 16, 798 to 828 a chain; flush passes (16 of 16) | met |
+| **Release 1.2:** repeatability | two runs of one commit give the same routed DEF | placement, clock step and global route byte-identical in two runs; one global-route database routed twice gave byte-identical DEFs ([record](runs/repeat_01_object_order.rst)) | not run for Full 08 | met in 1.2, not run in 1.4 |
+| **Release 1.4:** function | the five mends, STATUS[2] and ID 32'h4C46_0200 as the specification gives them, each tested, each broken copy caught | STATUS[1:0], ID 32'h4C46_0100 | the bench passes with a test of each mend; 7 of 7 broken copies caught (`faults`) | met |
+| **Release 1.4:** SRAM setup and hold checks | 1.10 times the view's value in both modes | the view's value | 960 sampled checks at 1.10 in both modes and corners (`make check-sram-margin`) | met |
+| **Release 1.4:** hold WNS at FF, each mode, with the SRAM margin | at least +10 ps | +14.9 ps without the margin | +16.1 (func) and +15.5 ps (shift) | met |
 
-Closed: the RTL at full size and frozen, the reference model with the bench's
-vectors, the self-checking bench with the owed tests (gate-closed access,
-Gray pointers taken bit by bit during the reset handshake, FI read to sym_
-latency), the constraints for both modes and a merged set for repair,
-synthesis with the RTL's register names, floorplan, power grid, scan with
-buffered ports and chains stitched by clock leaf, the planned clock trunk
-with local gate copies and split upper-tree nets, spare-cell clusters for
-metal-only ECOs with their check and hand-off list, routing to GDS with
-zero router violations, the scripted ECO stage that repairs hold on the
-routed parasitics, the hand-off views and their read-back, the full
-sign-off in both modes, a flow that repeats byte for byte through global
-route, and the CI that holds the function checks, the RTL-only checks,
-coverage, the flow through placement and every project check's self-test.
+Closed: the RTL at full size, with release 1.4's mends, the reference
+model with the bench's vectors, the self-checking bench with the owed tests
+(gate-closed access, Gray pointers taken bit by bit during the reset
+handshake, FI read to sym_ latency) and a test of each mend, the
+constraints for both modes with the SRAM check margin and a merged set for
+repair, synthesis with the RTL's register names, floorplan, power grid,
+scan with buffered ports and chains stitched by clock leaf, the planned
+clock trunk with local gate copies and split upper-tree nets, spare-cell
+clusters for metal-only ECOs with their check and hand-off list, routing to
+GDS with zero router violations, the scripted ECO stage that repairs hold
+on the routed parasitics, the hand-off views and their read-back, the full
+sign-off in both modes, and the CI that holds the function checks, the
+broken copies, the RTL-only checks, coverage, the flow through placement
+and every project check's self-test.
 
 Open, and weak points found on the way:
 
-- Full 07's own `make signoff` did not pass every project check: its spare
-  list left out the tie cells (fixed in commit 25c6ff8), and its scan flush
-  and view read-back were stopped to free the machine. They were run again
-  from commit 25c6ff8 on the same database (the last rows of the table).
-- Release 1.4: the layout of the changed RTL and its sign-off (Status).
-- Release 1.2's hold at FF (+14.9 ps) was read without the SRAM check
-  margin; with the margin its worst SRAM input would read about +9.9 ps.
+- The ECO stage's incremental route can stop on a pin whose recomputed
+  access points miss the existing wire (DRT-1231). The make rule then
+  restarts the ECO with that pin's net rerouted, at most four times, which
+  cost Full 08 one extra ECO run of about 20 minutes; the cause inside the
+  router was not found.
+- Full 08 was not repeated, so byte-for-byte repeatability, shown for Full
+  07 through global route, was not measured for release 1.4.
 - DRC was judged on the windows that signoff samples (74 of 368); other
   windows were not run.
 - The SRAM timing views are typical only, so paths through the macros and
-  their power are estimates. The worst hold at FF is still an SRAM input
-  (`u_tint/u_read/u_bank1_hi` address), now at +14.9 ps.
+  their power are estimates.
 - Bringing the SRAM clocks earlier, which would also shorten the SRAM
-  inputs' hold chains (892 of the 2,382 hold buffers), was not tried.
+  inputs' hold chains (822 of the 2,309 hold buffers), was not tried.
 - The spare flops' clocks are tied low: an ECO that uses one must wire its
   clock to a leaf net and rerun the clock report and hold; no decap cells
   are placed, and only static IR drop was analysed.
-- The clock step's insertion estimate reads 22.5 ps over the routed figure
-  (340.7 against 318.2 ps at SS), so the balance's 345 ps cap is
-  conservative.
+- The clock step's insertion estimate reads 27.9 ps over the routed figure
+  (352.7 against 324.8 ps at SS).
+- The block's bench now takes 28.7 s of the 40 s that the bench target
+  allows (25.9 s in release 1.2); the test of the zero start state needs
+  fourteen frames of one channel and the cfg-reset test replays its frames
+  without the resets.
 - Two surviving mutants (design review V-10, V-11) are argued equivalent,
   not proved; two more (V-08, V-09) need runs longer than the bench allows.
 
