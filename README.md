@@ -10,9 +10,9 @@ planned trunk with four regional clock gates.
 
 ![Routed luino_fba](runs/luino_fba_layout.png)
 
-The routed block of Full 07 (release 1.2), north up. Standard cells are
+The routed block of Full 08 (release 1.4), north up. Standard cells are
 coloured by unit, the ten SRAMs are outlined and named in three columns east
-of the logic, the 63 spare-cell clusters are the framed white boxes, and the
+of the logic, the 61 spare-cell clusters are the framed white boxes, and the
 four regional clock gates are ringed and shown eight times enlarged beside
 the legend. `make layout-picture` draws it from the routed database
 (`PICTURE_DB`, by default the flow's `6_final.odb`);
