@@ -119,7 +119,8 @@ flow-selftest:
 	@grep -q "overlaps" $(FLOW_SELFTEST)/check_design.log || { echo "FAIL check_design missed the macro overlap"; exit 1; }
 	@grep -q "is not on a POWER net" $(FLOW_SELFTEST)/check_design.log || { echo "FAIL check_design missed the open supply"; exit 1; }
 	@grep -q "scan_outs" $(FLOW_SELFTEST)/check_design.log || { echo "FAIL check_design missed the constraint that matches nothing"; exit 1; }
-	@grep -q "check_setup: Warning: There are 190 unclocked" $(FLOW_SELFTEST)/check_design.log || { echo "FAIL check_design took an unclocked functional flop for a spare"; exit 1; }
+	@grep "check_setup: .*/CLK" $(FLOW_SELFTEST)/check_design.log | grep -qv "check_setup: spare_c" \
+	  || { echo "FAIL check_design took an unclocked functional flop for a spare"; exit 1; }
 	@echo "flow-selftest: both checks failed on their damaged inputs as expected"
 
 # Every case runs, on one thread each, even after one has failed. The scan

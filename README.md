@@ -219,9 +219,11 @@ The project needs these installed tools:
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls it
 (about 24 minutes on the 15-core machine, its steps side by side).
-`make signoff` takes about 3 h 15 min to the end of the sign-off run on 12
-threads from an empty build folder on a machine shared with other runs
-(Full 07); Full 05 took 2 h 34 min to the same point.
+From an empty build folder on 12 threads and an otherwise idle machine,
+`make signoff` took Full 08 about 70 minutes to the final report; one ECO
+attempt takes about 25 minutes, and the hand-off, sign-off run and project
+checks about 35 minutes more (Full 08 ran its ECO stage four times, see
+its record). Full 07 took 3 h 15 min on a machine shared with other runs.
 
 | Command | What it does |
 |---|---|
