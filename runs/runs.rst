@@ -52,4 +52,5 @@ rebuild 01 (base, ECO)   base ECO   +77.3     0       +14.1    0         0      
 metal 01 (2194dce)       sign-off   +77.3     0       +14.9    0         0      8,771    metal1_eco_01.rst
 full 08, ECO tries 1-3   ECO        stopped   n/a     n/a      0         n/a    n/a      full_08_release_1_4.rst
 full 08 (make signoff)   sign-off   +49.4     0       +15.5    0         0      8,810    full_08_release_1_4.rst
+release 1.4 (--release)  sign-off   +49.4     0       +15.5    0         0      8,810    release_1_4.rst
 =======================  =========  ========  ======  =======  ========  =====  =======  ================================

@@ -181,7 +181,21 @@ Open, and weak points found on the way:
 
 ## Release
 
-Release 1.2 is the routed block of Full 07 (flow of commit f9c402a, RTL of
+Release 1.4 is the routed block of Full 08 (stages of commit 10ff345, ECO
+stage of commit 6f490e5, RTL of commit 10ff345). `signoff run
+signoff/luino_fba.toml -D variant=base --release` on Full 08's database,
+from its checkout brought to commit ff3e239 beside the locked limits and
+testbench, gave `SIGNOFF PASS luino_fba: 30 passed; not applicable: frozen,
+antenna, rebuilt, levels`, with `lock`, `record` (19 of 19 figures within
+2% of `runs/signoff.csv`) and `faults` passing; its record is
+[runs/release_1_4.rst](runs/release_1_4.rst). The hand-off views (`make
+handoff`) come from the same database, the spare list among them, and pass
+`make check-views`; the clock report is
+[runs/clock_report_full08.txt](runs/clock_report_full08.txt). A checkout of
+commit 6f490e5 or later with an empty build folder rebuilds it with `make
+signoff`.
+
+Release 1.2 was the routed block of Full 07 (flow of commit f9c402a, RTL of
 commit d813dcc). `signoff run signoff/luino_fba.toml -D variant=base
 --release` on Full 07's database, from a checkout of commit 2a8ea40 beside
 the locked limits and testbench, gave `SIGNOFF PASS luino_fba: 29 passed;
@@ -194,8 +208,8 @@ the clock report is
 [runs/clock_report_full07.txt](runs/clock_report_full07.txt), and the worst
 paths of each mode and corner are in
 [runs/full_07_worst_paths.txt](runs/full_07_worst_paths.txt). A checkout of
-commit 25c6ff8 or later with an empty build folder rebuilds it with `make
-signoff`; the flow stages of commit f9c402a are unchanged there.
+commit 25c6ff8 with an empty build folder rebuilds it with `make signoff`;
+the flow stages of commit f9c402a are unchanged there.
 
 Release 1.1 was the routed block of Full 05 (flow of commit c2dfee8); its
 release run is [runs/release_1_1.rst](runs/release_1_1.rst), and a checkout
@@ -218,7 +232,7 @@ The project needs these installed tools:
 ## Use
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls it
-(about 24 minutes on the 15-core machine, its steps side by side).
+(about 23 minutes on the 15-core machine, its steps side by side).
 From an empty build folder on 12 threads and an otherwise idle machine,
 `make signoff` took Full 08 about 70 minutes to the final report; one ECO
 attempt takes about 25 minutes, and the hand-off, sign-off run and project
