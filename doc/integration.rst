@@ -534,8 +534,9 @@ routed database and its spare list:
    flop's clock pin goes onto the nearest leaf net of its clock, and its SI
    and SE onto a scan chain where the new bit is to be tested.
 4. Route only the changed nets. The incremental router on a routed
-   database also redraws neighbouring nets and the clock trunks, so metal
-   revision 1 reads the patched design from its DEF in a scratch session,
+   database also redraws neighbouring nets and the clock trunks, so the
+   scripts of metal revision 1 of release 1.2 (``eco/``, run at commit
+   6da088e) read the patched design from its DEF in a scratch session,
    makes every other net a special net whose wires are fixed shapes, routes
    the changed nets on M2 to M5 and copies their wires into the patched
    database (``eco/metal1_route.py``, ``eco/metal1_final.py``). The router
