@@ -232,7 +232,7 @@ The project needs these installed tools:
 ## Use
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls it
-(about 23 minutes on the 15-core machine, its steps side by side).
+(about 14 minutes on the 15-core machine, its steps side by side; 826 s in a dry run of commit 471d9a6).
 From an empty build folder on 12 threads and an otherwise idle machine,
 `make signoff` took Full 08 about 70 minutes to the final report; one ECO
 attempt takes about 25 minutes, and the hand-off, sign-off run and project
