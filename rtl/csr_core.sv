@@ -18,6 +18,7 @@ module csr_core (
   // Window base
   input  logic [31:21] register_base,
   input  logic        core_idle,
+  input  logic        frame_opening,
   output logic [31:21] mem_base,
 
   // Counters and status
@@ -99,10 +100,13 @@ module csr_core (
   // ==========================================================================
   // Window base
   // ==========================================================================
-  // The core follows MEM_BASE only while no frame is in flight, so that a cfg
-  // reset, which clears the register, moves no access of a frame in flight.
+  // The core follows MEM_BASE only while no frame is in flight or being
+  // opened, so that a cfg reset, which clears the register, moves no access
+  // of a frame. The copy and run_enable sample their registers at the same
+  // edge, and the copy holds from the open request, so a frame that run lets
+  // open uses the base that stood with that run value.
   always_ff @(posedge clk) begin
-    if (core_idle) begin
+    if (core_idle & !frame_opening) begin
       mem_base <= register_base;
     end
   end

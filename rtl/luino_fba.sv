@@ -112,6 +112,7 @@ module luino_fba
   logic memwr_busy;
   logic memrd_busy;
   logic frame_busy;
+  logic frame_opening;
   logic core_hold;
   logic tint_flush;
 
@@ -262,6 +263,7 @@ module luino_fba
     .cfg_rdata     (cfg_rdata),
     .noc_link_up   (link_up & !noc_rst_core),
     .core_idle     (!(frame_busy | memwr_busy)),
+    .frame_opening (frame_opening),
     .frames_sent   (frames_sent),
     .frames_lost   (frames_lost),
     .read_errors   (read_errors),
@@ -305,7 +307,8 @@ module luino_fba
     .ingress_busy       (ingress_busy),
     .memwr_busy         (memwr_busy),
     .memrd_busy         (memrd_busy),
-    .frame_busy         (frame_busy)
+    .frame_busy         (frame_busy),
+    .frame_opening      (frame_opening)
   );
 
   // --------------------------------------------------------------------------

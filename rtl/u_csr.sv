@@ -44,6 +44,7 @@ module u_csr (
   // Counters and status
   input  logic         noc_link_up,
   input  logic         core_idle,
+  input  logic         frame_opening,
   input  logic [31:0]  frames_sent,
   input  logic [31:0]  frames_lost,
   input  logic [31:0]  read_errors,
@@ -122,6 +123,7 @@ module u_csr (
     .cfg_done           (cfg_done),
     .register_base      (register_base),
     .core_idle          (core_idle),
+    .frame_opening      (frame_opening),
     .mem_base           (mem_base),
     .noc_link_up        (noc_link_up),
     .frames_sent        (frames_sent),

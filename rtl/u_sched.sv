@@ -47,7 +47,8 @@ module u_sched
   output logic              ingress_busy,
   output logic              memwr_busy,
   output logic              memrd_busy,
-  output logic              frame_busy
+  output logic              frame_busy,
+  output logic              frame_opening
 );
 
   // --------------------------------------------------------------------------
@@ -306,6 +307,11 @@ module u_sched
   assign open_commit  = (state == OPEN_CALC) & mode_word[MODE_ENABLE] & open_still_due;
   assign open_drop    = (state == OPEN_CALC) & !mode_word[MODE_ENABLE];
   assign open_done    = (state == OPEN_CALC) & (open_commit | open_drop);
+
+  // From the open request, which follows run_enable, until the busy flags
+  // have risen with the commit
+  assign frame_opening = open_request | (state == OPEN_READ) | (state == OPEN_LATCH)
+                       | (state == OPEN_CALC) | (state == OPEN_WRITE) | (state == OPEN_HOLD);
 
   // ==========================================================================
   // Table sequencer

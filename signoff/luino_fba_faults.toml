@@ -52,7 +52,16 @@ fails = "bench:run/test=modes"
 # the resets.
 [[fault]]
 name  = "window_base_follows_register"
-build = "make sources && sed -i \"s/if (core_idle) begin/if (1'b1) begin/\" build/src/rtl/csr_core.sv && grep -q \"if (1'b1) begin\" build/src/rtl/csr_core.sv"
+build = "make sources && sed -i \"s/if (core_idle \\& !frame_opening) begin/if (1'b1) begin/\" build/src/rtl/csr_core.sv && grep -q \"if (1'b1) begin\" build/src/rtl/csr_core.sv"
+fails = "bench:run/test=reset_cfg,case=live"
+
+# A copy that takes MEM_BASE at every idle edge, also while a frame is being
+# opened, gives a frame that opens just after a cfg reset the cleared base.
+# The reset_cfg run puts ticks in the cycles around a cfg reset's fall and
+# checks every AW and AR against the window under the base before it.
+[[fault]]
+name  = "window_base_taken_at_open"
+build = "make sources && sed -i 's/if (core_idle \\& !frame_opening) begin/if (core_idle) begin/' build/src/rtl/csr_core.sv && grep -q 'if (core_idle) begin' build/src/rtl/csr_core.sv"
 fails = "bench:run/test=reset_cfg,case=live"
 
 # Without the noc reset gate STATUS[1] stays 1 while noc_rst_n is held low.
