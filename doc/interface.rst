@@ -437,10 +437,9 @@ channel                                     returns the word before or after the
 Two SFN ticks in one cycle                  Both are counted, each for its own group
 Tick and a mode write of the same channel   Order free within one cycle of the write's
                                             completion (section 4)
-MEM_BASE written while a frame is in        Not supported. The read side takes the
-flight or a write awaits its B              window at bank allocation and the write side
-                                            at each write segment. Software follows
-                                            section 6.7
+MEM_BASE written while a frame is in        Takes effect when the block is next idle.
+flight or a write awaits its B              Frames that open before then keep the old
+                                            window (section 6.7)
 Codeword beat with a wrong TID              Not accepted, counted once per presentation
 ==========================================  ===============================================
 
@@ -473,9 +472,10 @@ FRAMES_LOST counts the reset as section 6.2 gives.
 Changing MEM_BASE
 -----------------
 
-The core uses MEM_BASE as it stood when the block was last idle (STATUS[2] =
-1), so a write made while frames are in flight takes effect when the block
-is next idle, and no frame uses two windows. Software changes MEM_BASE in
+Each frame uses MEM_BASE as it stood when the block was last idle (STATUS[2] =
+1) and opening no frame, taken no later than the CTRL.run value that lets
+the frame open. A write made while frames are in flight therefore takes
+effect when the block is next idle, and no frame uses two windows. Software changes MEM_BASE in
 four steps.
 
 1. Write CTRL.run = 0 and wait for its write response.
@@ -502,10 +502,13 @@ opens. For channel c and frame number f its address is MEM_BASE plus
 c x 2 MiB plus ((72 x (f mod S_1) - M) mod (72 x S_1)), with bits [3:0]
 cleared, where S_1 is 8 at M = 240 and 16 at M = 720.
 
-A cfg reset returns the register MEM_BASE to 0, but the frames in flight
-keep their windows and leave with their data, because the core takes the
-register only once the block is idle. CTRL.run is 0 after the reset, so
-software writes MEM_BASE again before it sets CTRL.run.
+A cfg reset returns the register MEM_BASE to 0, but every frame keeps the
+window under the base from before the reset and leaves with its data. This
+holds for the frames in flight and for a frame that opens in the cycles
+after the reset on the run value from before it, because the core takes
+the register only while the block is idle and opening no frame, and at the
+same core edges as CTRL.run. CTRL.run is 0 after the reset, so software
+writes MEM_BASE again before it sets CTRL.run.
 
 Interrupt
 =========

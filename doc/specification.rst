@@ -572,15 +572,15 @@ a[n-6] ^ a[n-8] (PN420), a[n-3] ^ a[n-10] (PN595) and a[n-2] ^ a[n-7] ^
 a[n-8] ^ a[n-9] (PN945). Bit 0 gives I = Q = +8,192, bit 1 gives I = Q =
 -8,192, the body's mean power. GB 20600-2006 sends PN420 and PN945 headers
 at twice the body's mean power, and the header-to-body power ratio is set
-after the block. PN420 and PN945
-start from the channel's stored start state (its low 8 or 9 bits), and after
-every frame with pn_rotate = 1 the stored state advances by one shift of
-that generator. Only the generator's low bits take the shift, and the
-stored bits above them keep their value. PN595 always starts at all ones and
-never changes the stored state. When hdr changes, the start state is the
-stored value taken at the new width, and a value of 0 at that width is
-replaced by all ones (8'hFF or 9'h1FF), from which the rotation then
-advances. The sequence lengths and generators follow GB 20600-2006. The
+after the block. Every PN420
+and PN945 header starts from the channel's stored start state taken at the
+header's width (its low 8 or 9 bits), with a value of 0 at that width
+replaced by all ones (8'hFF or 9'h1FF), whether hdr changed or not. After a
+frame with pn_rotate = 1 the stored state's low 8 or 9 bits become that
+start state advanced by one shift of the generator, and the stored bits
+above them keep their value. With pn_rotate = 0 the stored state does not
+change. PN595 always starts at all ones and never changes the stored
+state. The sequence lengths and generators follow GB 20600-2006. The
 start states and the rotation are the block's own rule.
 
 Frame numbers and mode changes
@@ -1231,12 +1231,17 @@ Changing MEM_BASE
 
 The core keeps its own copy of the window base, MEM_BASE[31:21], in
 u_csr's core half. The copy takes the register's value at every core edge
-at which idle is 1 and holds it otherwise. Every access of a frame, the
-read side's at bank allocation and the write side's at the start of each
-write segment, therefore uses the base that stood when the block was last
-idle before the frame opened, and no frame uses two windows. A MEM_BASE
-write made while frames are in flight takes effect when the block is next
-idle. Software changes MEM_BASE in four steps.
+at which idle is 1 and u_sched opens no frame (frame_opening: its open
+request, or any of its states from OPEN_READ to OPEN_HOLD), and holds it
+otherwise. It takes the register at the same edges as run_enable takes
+CTRL.run, and holds from the open request until frame_busy has risen, so
+a frame uses the base taken at the last such edge before its open
+request, which is no later than the edge at which run_enable took the run
+value that let it open. Every access
+of a frame, the read side's at bank allocation and the write side's at the
+start of each write segment, uses that base, and no frame uses two
+windows. A MEM_BASE write made while frames are in flight takes effect
+when the block is next idle. Software changes MEM_BASE in four steps.
 
 1. Write CTRL.run = 0 and wait for its write response.
 2. Read STATUS until bit 2 is 1.
@@ -1310,8 +1315,10 @@ for channel c and frame number f the AR's address is MEM_BASE + c x 2 MiB +
 is 8 at M = 240 and 16 at M = 720. At M = 240 and f mod 8 = 0 that is
 MEM_BASE + c x 2 MiB + 0x150.
 
-A cfg reset returns the register to 0 at once, but the frames in flight
-keep their windows and data, because the core's copy holds while they are
-in flight. CTRL.run is 0 after the reset, so no frame opens, and once the
-last frame has left the copy takes the register's value. Software writes
+A cfg reset returns the register to 0 at once, but the frames in flight,
+and a frame that opens in the cycle after the reset on the run value from
+before it, keep their windows and data, because the core's copy holds while
+a frame is being opened or in flight. CTRL.run is 0 after the reset, so no
+later frame opens, and once the last frame has left the copy takes the
+register's value. Software writes
 MEM_BASE again before it sets CTRL.run.
