@@ -9,7 +9,7 @@ router's count, and area is the standard-cell area in um2. For the full runs
 the slack columns are sign-off's own: setup of func at SS, and the worst
 hold of all modes (shift; func holds +1.1 ps at FF in Full 01, +7.8 ps in
 Full 02, +11.6 ps in Full 03, +11.3 ps in Full 04, +9.0 ps in Full 05,
-+14.9 ps in Full 07 and +16.1 ps in Full 08). From Full 07 on, the area
++14.9 ps in Full 07, +16.1 ps in Full 08 and +15.4 ps in Full 09). From Full 07 on, the area
 column leaves out the spare cells. Rebuild 01's slack is its final report's
 (scan_en free), not sign-off's.
 
@@ -53,4 +53,5 @@ metal 01 (2194dce)       sign-off   +77.3     0       +14.9    0         0      
 full 08, ECO tries 1-3   ECO        stopped   n/a     n/a      0         n/a    n/a      full_08_release_1_4.rst
 full 08 (make signoff)   sign-off   +49.4     0       +15.5    0         0      8,810    full_08_release_1_4.rst
 release 1.4 (--release)  sign-off   +49.4     0       +15.5    0         0      8,810    release_1_4.rst
+full 09 (make signoff)   sign-off   +69.7     0       +14.4    0         0      8,792    full_09_release_1_5.rst
 =======================  =========  ========  ======  =======  ========  =====  =======  ================================
