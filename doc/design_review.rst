@@ -125,8 +125,10 @@ of their own (``make tests-owed``), since the bench that sign-off also runs
 on the netlists may not reach inside the design, and each was seen to fail
 on the bad input named in its row (``make tests-owed-selftest``). The
 survivors were answered by stronger checks in the bench's own runs or by a
-written reason, after which the draw leaves four (28 of 30 caught, and 18 of
-20 in control logic). The rows are listed below.
+written reason, after which the draw left four (28 of 30 caught, and 18 of
+20 in control logic). In Full 09 the draw leaves three (28 of 30, and 19 of
+20 in control logic, with V-10 proved equivalent and not counted). The rows
+are listed below.
 
 ======  ==============================================  ===============================================  ==============================
 ID      Failing case                                    Fix or reason                                    Covered by
@@ -198,11 +200,11 @@ V-09    Mutant noc_reset_core.sv:88 (the FLUSH end      No test. The noc request
                                                         REARM follows one cycle later. The outputs
                                                         differ by that one cycle only, which the bench
                                                         does not time.
-V-10    Mutant read_burst_table.sv:129 (allocation of   Argued equivalent, not proved. An update needs   none
-        entry 7 stuck at 0 for entry_word) lets an      its entry valid at the lookup one cycle before,
-        update of entry 7 win over its allocation in    and an allocated entry is free for at least two
-        the same cycle.                                 cycles before, so the two never meet in one
-                                                        cycle.
+V-10    Mutant read_burst_table.sv:129 (allocation of   Equivalent: sign-off's mutants check proved it   mutants check
+        entry 7 stuck at 0 for entry_word) lets an      in Full 09. An update needs its entry valid at   (Full 09)
+        update of entry 7 win over its allocation in    the lookup one cycle before, and an allocated
+        the same cycle.                                 entry is free for at least two cycles before,
+                                                        so the two never meet in one cycle.
 V-11    Mutant read_issue.sv:134 (the reset of          Argued equivalent in operation, not proved.      none
         retry_valid lost) keeps a segment parked in     While the unit is held in reset nothing
         the retry register through a core reset.        refuses, the retry count (8 at most, 15 from

@@ -20,17 +20,18 @@ commit 63399ec, sign-off configuration of commit 2355c54), and from the
 hand-off views that it built, except where the second full run, Full 02
 (flow of commit c321bdf), is named. Figures that are the specification's
 are marked as such. Neither run is signed off. The released block, release
-1.4, is the routed block of the eighth full run, Full 08 (stages of commit
-10ff345, ECO stage of commit 6f490e5), which sign-off passes in both modes.
-Release 1.2 was Full 07 (flow of commit f9c402a), release 1.1 Full 05 (flow
-of commit c2dfee8) and release 1.0 Full 04 (flow of commit c975e47). The
-outline, pins and supply straps of all four are those of Full 01, since the
-floorplan, pin placement and grid scripts did not change, and their own
-figures are in their run records (``runs/full_08_release_1_4.rst``,
+1.5, is the routed block of the ninth full run, Full 09 (commit e5df94d),
+which sign-off passes in both modes. Release 1.4 was Full 08 (stages of
+commit 10ff345, ECO stage of commit 6f490e5), release 1.2 Full 07 (flow of
+commit f9c402a), release 1.1 Full 05 (flow of commit c2dfee8) and release
+1.0 Full 04 (flow of commit c975e47). The outline, pins and supply straps
+of all five are those of Full 01, since the floorplan, pin placement and
+grid scripts did not change, and their own figures are in their run
+records (``runs/full_09_release_1_5.rst``, ``runs/full_08_release_1_4.rst``,
 ``runs/full_07_release_1_2.rst``, ``runs/full_05_release_1_1.rst``,
-``runs/full_04_signed_off.rst``). Release 1.4 is a new layout of changed
-RTL (section 8.4) with core_clk insertion 324.8 ps at SS against 318.2 in
-1.2, so a top must take 1.4's views. Section 9 lists what stays open for
+``runs/full_04_signed_off.rst``). Release 1.5 is a new layout of changed
+RTL (section 8.5) with core_clk insertion 321.1 ps at SS against 324.8 in
+1.4, so a top must take 1.5's views. Section 9 lists what stays open for
 the chip.
 
 Placement on the chip
@@ -598,14 +599,28 @@ of u_csr and the core's copy of the window base, and the MEM_BASE register
 a pin-to-pin skew between core_clk and cfg_clk at the chip comes out of
 their slack as well (section 3.1).
 
+Changes of release 1.5 for the chip
+-----------------------------------
+
+Release 1.5 is a new layout of changed RTL on the outline, pins, pin order
+and supply straps of release 1.4, so a top takes its views in place of
+1.4's. Its own spare clusters (1,302 spares in 62 clusters) serve
+metal-only ECOs as in section 8.1. ID stays 32'h4C46_0200. The one change
+seen at the ports is in the window base: a frame that opens in the cycles
+after a cfg reset, on the run value from before it, keeps the window under
+the base from before the reset (*Luino-FBA ports and registers*, section
+6.7). Where the two copies share one memory, a cfg reset of one therefore
+sends no access into the windows from address 0, which may be the other
+copy's.
+
 Open items
 ==========
 
-Release 1.4 (Full 08) is signed off in both modes. What stays open for the
-chip is listed below with Full 08's figures.
+Release 1.5 (Full 09) is signed off in both modes. What stays open for the
+chip is listed below with Full 09's figures.
 
 =============================  ==================================================
-Item                           Full 08
+Item                           Full 09
 =============================  ==================================================
 DRC                            no marker of a judged rule in the 74 of 368
                                windows that sign-off samples; other windows
@@ -615,7 +630,7 @@ LVS                            metal and vias traced to the cells' pins, no
 SRAM views                     typical corner only, no layout; paths through
                                the macros and their power are estimates, and
                                their setup and hold checks carry a 10% margin
-Hold at FF                     +16.1 ps in func and +15.5 ps in shift, with
+Hold at FF                     +15.4 ps in func and +14.4 ps in shift, with
                                the SRAM margin
 Spare flops                    clock pins tied low and on no chain: an ECO that
                                uses one wires its clock to a leaf net and runs

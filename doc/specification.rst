@@ -51,7 +51,8 @@ Place 02 on. At freeze the bench's twelve runs reach 99.1% of the lines and
 whose RTL is the same), and CI holds both at 90% or more from then on. A
 later RTL change needs a reason from a report, a review or a failing test,
 and its commit names that reason. Release 1.4 changes the RTL at commit
-10ff345 for the reasons given in section *Release 1.4*.
+10ff345 for the reasons given in section *Release 1.4*, and release 1.5 at
+commit e5df94d for the reason given in section *Release 1.5*.
 
 Release 1.0 is the routed block of the fourth full run, Full 04 (flow of
 commit c975e47 on this RTL). Its ``make signoff`` gave SIGNOFF PASS in both
@@ -195,6 +196,41 @@ The broken copies are the RTL without each of the four functional mends,
 the idle bit without frame_busy, the idle bit without memwr_busy, and ID
 left at release 1.2's value. The scripts of metal revision 1 (``eco/``,
 outside the build) run at commit 6da088e.
+
+Release 1.5
+-----------
+
+Release 1.5 is a new layout of changed RTL (commit e5df94d), run from
+synthesis with the outline, pins, floorplan, flow and limits of release
+1.4. The RTL mends one fault of release 1.4: the core's copy of the window
+base also holds while u_sched opens a frame, so a frame that opens in the
+cycles after a cfg reset, on the run value from before it, keeps the
+window under the base from before the reset (section 10.3). ID stays
+32'h4C46_0200. The targets are those of release 1.4, with one more.
+
+==============================  =========================  ==============================
+Figure                          Release 1.4 (Full 08)      Release 1.5 target
+==============================  =========================  ==============================
+Window base at a frame's open   the frame of a tick in     no DRAM access outside the
+                                the cycles of a cfg        windows set before the reset,
+                                reset goes to the          for a tick in any cycle around
+                                windows from address 0     it; tested, the broken copy
+                                                           caught
+Every other figure of release   Full 08                    the targets of release 1.4
+1.4
+==============================  =========================  ==============================
+
+Release 1.5 is the routed block of the ninth full run, Full 09 (commit
+e5df94d), one ``make signoff`` from a fresh clone with an empty build
+folder, which gave SIGNOFF PASS in both modes with every project check
+passing. It meets every target: hold at FF +15.4 ps in func and +14.4 ps
+in shift with the SRAM margin, setup at SS +69.7 ps, 2,425 hold buffers,
+8,791.9 um2 of standard cells without the spares, core_clk skew 59.8 and
+44.4 ps, and clock-tree slew at most 82.1 ps. The reset_cfg run puts ticks
+in the cycles around a cfg reset's fall and checks every access against
+the window under the base before it; the broken copy without the hold
+fails it, and so does release 1.4's RTL. The project's run record of Full
+09 gives its figures.
 
 Units and pipeline
 ==================
@@ -1146,8 +1182,9 @@ Revisions
 ---------
 
 ID[15:8] is the revision of the block's base layers and ID[7:0] its metal
-revision. Release 1.4 reads 32'h4C46_0200. Release 1.2 read 32'h4C46_0100,
-had no idle bit (STATUS[2] read 0), used other PN generators and took
+revision. Releases 1.4 and 1.5 read 32'h4C46_0200; their function
+differs only in the window base at a frame's open (section 10.3). Release
+1.2 read 32'h4C46_0100, had no idle bit (STATUS[2] read 0), used other PN generators and took
 MEM_BASE live, so a driver that must serve both reads ID before it waits
 for STATUS[2]. Metal revision 1 of release 1.2 (32'h4C46_0101) was not
 released.

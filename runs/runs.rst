@@ -54,4 +54,5 @@ full 08, ECO tries 1-3   ECO        stopped   n/a     n/a      0         n/a    
 full 08 (make signoff)   sign-off   +49.4     0       +15.5    0         0      8,810    full_08_release_1_4.rst
 release 1.4 (--release)  sign-off   +49.4     0       +15.5    0         0      8,810    release_1_4.rst
 full 09 (make signoff)   sign-off   +69.7     0       +14.4    0         0      8,792    full_09_release_1_5.rst
+release 1.5 (--release)  sign-off   +69.7     0       +14.4    0         0      8,792    release_1_5.rst
 =======================  =========  ========  ======  =======  ========  =====  =======  ================================
