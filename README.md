@@ -256,7 +256,7 @@ The project needs these installed tools:
 ## Use
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls it
-(about 13 minutes on the 15-core machine, its steps side by side; 773 s in a dry run of commit e5df94d).
+(about 10 to 13 minutes on the 15-core machine, its steps side by side; 568 s in a dry run of commit c94abbd on an idle machine, 773 s for commit e5df94d beside a flow run).
 From an empty build folder on 12 threads, `make signoff` took Full 09
 1 h 33 min in all: 42 minutes to the end of the detailed route, 4 to the
 final report, 21 for the ECO and 25 for the hand-off, sign-off run and
